@@ -1,0 +1,18 @@
+# Lagan-XBAR
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+BUILD := build
+THREADS ?= 4
+
+include $(wildcard mk/*.mk)
+
+.PHONY: help
+help:
+	@echo "make ci          tests that CI runs (sign-off of function, early constraints, quad to global placement)"
+	@echo "make sim         every bench run on the RTL"
+	@echo "make model       protocol models (rumur), outside CI"
+	@echo "make place       both levels through placement"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
