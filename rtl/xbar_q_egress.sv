@@ -26,9 +26,10 @@ module xbar_q_egress
 
   // Stop round trip, counted from the cycle in which the level reaches the threshold:
   // stop flop, top stop register, quad stop flop, then the reads already started,
-  // which land six words later. A new connection may add one more word before its
-  // stop arrives. 8 + 6 + 1 stays within 16, and eight stored words cover the
-  // eight cycles a restart takes, so an x4 output sees no gap after a stall.
+  // which land six words later. A new connection adds nothing, because its reader
+  // withdraws a first word that it read before the stop arrived. 8 + 6 stays within
+  // 16, and eight stored words cover the eight cycles a restart takes, so an x4
+  // output sees no gap after a stall.
   localparam int DEPTH = 16;
   localparam logic [4:0] STOP_LEVEL = 5'd8;
   localparam logic [3:0] QUIET_CYCLES = 4'd8;

@@ -54,6 +54,7 @@ module xbar_q_reader (
   logic [6:0]  index_q;
   logic [3:0]  page_q;
   logic        issued_q;
+  logic        unchecked_q;
 
   logic [15:0] match;
   logic [15:0] winner;
@@ -74,6 +75,8 @@ module xbar_q_reader (
   logic        sending;
   logic        waiting;
   logic        discarding;
+  logic        recall;
+  logic        read_valid;
   logic        last_now;
   logic        chain_ok;
   logic        chaining;
@@ -147,10 +150,17 @@ module xbar_q_reader (
 
   assign linked_page = next_page[page_q];
 
+  // Withdraw the first word of a new connection when its stop arrives set
+  // In the grant cycle the stop flop still holds the idle value, so that read goes out
+  // unchecked. Each new connection to a stalled output would otherwise add one word to
+  // its egress FIFO, and single-beat packets overflow it.
+  assign recall = unchecked_q & stop_q;
+  assign read_valid = issued_q & ~recall;
+
   // Detect the end of a packet in the cycle after its last read
   // A word that was read is already written, so a complete flag and length seen now
   // are final whenever that word was the last one.
-  assign last_now = sending & issued_q & current_complete & (current_beats == index_q);
+  assign last_now = sending & read_valid & current_complete & (current_beats == index_q);
 
   // Chain the next packet when it is the first choice for the same, uncontended output
   assign chain_ok = first_valid & (first_dest == output_q) & ~contended[output_q] & (first_index != current_q) & eligible[first_index];
@@ -196,13 +206,16 @@ module xbar_q_reader (
       index_q <= 7'd0;
       page_q <= 4'd0;
       issued_q <= 1'b0;
+      unchecked_q <= 1'b0;
     end else if (init) begin
       mode_q <= MODE_IDLE;
       grant_pending_q <= 1'b0;
       index_q <= 7'd0;
       issued_q <= 1'b0;
+      unchecked_q <= 1'b0;
     end else begin
       issued_q <= issue_start | issue_continue;
+      unchecked_q <= grant_go & issue_start;
       grant_pending_q <= al_grant | (grant_pending_q & ~grant_start);
       if (grant_go) begin
         mode_q <= MODE_SEND;
@@ -224,6 +237,8 @@ module xbar_q_reader (
       end else if (issue_continue) begin
         page_q <= continue_page;
         index_q <= index_q + 7'd1;
+      end else if (recall) begin
+        index_q <= 7'd0;
       end else if (discard_start) begin
         page_q <= discard_page;
         index_q <= 7'd0;
@@ -276,7 +291,7 @@ module xbar_q_reader (
       xb_in_last <= 1'b0;
       al_release <= 1'b0;
     end else begin
-      xb_in_valid <= issued_q;
+      xb_in_valid <= read_valid;
       xb_in_last <= last_now;
       al_release <= (finishing & ~chain_ok) | grant_none;
     end
