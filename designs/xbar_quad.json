@@ -65,7 +65,17 @@
     "instance": "dut.u_quad0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=contention",
+      "+test=limits",
+      "+test=disable",
+      "+test=resets",
+      "+test=apb",
+      "+test=tap_bist",
+      "+test=bist_traffic"
     ]
   },
   "flow": {

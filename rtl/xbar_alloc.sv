@@ -3,7 +3,7 @@
 module xbar_alloc
   import xbar_pkg::*;
 #(
-  parameter int ALLOC_ITERS = 2
+  parameter int ALLOC_ITERS = 1
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -90,7 +90,9 @@ module xbar_alloc_stage
     end
   end
 
-  // Register the matches so far and the requests they were made from
+  // Register the matches so far and the pairs still free
+  // A later iteration must not take an output or input freed after the first
+  // iteration of its allocation, because its match would not move the pointers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_valid <= '0;
@@ -105,7 +107,7 @@ module xbar_alloc_stage
       match_taken <= '0;
       match_request <= '0;
     end else begin
-      match_request <= request;
+      match_request <= request & available;
       match_valid <= prior_valid | accepted;
       match_taken <= prior_taken | taken_now;
       for (int i = 0; i < NUM_PORTS; i++) begin
