@@ -10,7 +10,7 @@ memory BIST is controlled through an IEEE 1149.1 TAP. This document gives
 everything that you can see at the ports and registers of the top level
 ``lagan_xbar``, so you can verify the block from it alone.
 
-The block has one parameter, ``ALLOC_ITERS`` (1 to 3, default 2), the number of
+The block has one parameter, ``ALLOC_ITERS`` (1 to 3, default 1), the number of
 allocator iterations. Every figure below is for the default, and the testbench
 never overrides it.
 
@@ -406,8 +406,8 @@ head on ``tx``. For example, a head transferred at edge 100 and first sampled on
 
 It is measured into an idle switch (no packet anywhere, every port idle for at
 least 16 cycles) with ``tx_ready`` held at 1 and both ports at the same width.
-The design gives 11 cycles between x4 ports with ``ALLOC_ITERS`` = 2, and each
-iteration more or less adds or removes one cycle. The limit is 16 cycles between
+The design gives 10 cycles between x4 ports with ``ALLOC_ITERS`` = 1, and each
+further iteration adds one cycle. The limit is 16 cycles between
 ports of equal width at every width. The testbench reports the x4 figure as
 ``FIGURE head_latency_cycles``.
 

@@ -369,10 +369,10 @@ registers. Edge 1 is the ``rx`` handshake.
      - tx output
      - quad
 
-The head latency is 11 cycles (edge 1 to edge 12) with ``ALLOC_ITERS`` = 2, and
-each iteration adds or removes one cycle. The limit of 16 cycles leaves five:
-one for a third iteration and four for register stages that the floorplan may
-need on the spine.
+The table shows the plan's two iterations, which give 11 cycles (edge 1 to
+edge 12). The built default of one iteration removes edge 5 and gives 10 cycles,
+and each further iteration adds one. The limit of 16 cycles leaves six with one
+iteration, for register stages that the floorplan may need on the spine.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -445,12 +445,56 @@ is for the 32 buses of 34 bits that converge on the crossbar.
    * - Item
      - Estimate
    * - Quad
-     - 14,000 cells, about 3,800 flops, four SRAMs
+     - 35,000 cells and 6,000 flops, four SRAMs. The plan's 14,000 cells and
+       3,800 flops were corrected after trial synthesis (see below).
    * - Top
-     - 17,000 cells with ``ALLOC_ITERS`` = 2, about 1,800 flops
+     - 28,000 cells with ``ALLOC_ITERS`` = 1, about 1,300 flops. The plan's
+       17,000 cells with two iterations were corrected after trial synthesis.
    * - Power
      - About 250 mW at the typical corner, assumed until the first power run.
        The SRAMs alone take about 120 mW at full load.
+
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Both levels were synthesized at full size with the flow's synthesis script
+(Yosys, slow-corner Liberty, 8 ns). Counts leave out the buffers that the
+mapper inserts, since placement removes them and repair adds its own.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Cells
+     - Flops
+     - Plan
+   * - ``xbar_quad``
+     - 34,747
+     - 5,979
+     - 14,000
+   * - ``lagan_xbar``, ``ALLOC_ITERS`` = 1
+     - 27,510
+     - 1,299
+     - 17,000
+   * - ``lagan_xbar``, ``ALLOC_ITERS`` = 2
+     - 33,531
+     - 1,667
+     - 17,000
+   * - ``lagan_xbar``, ``ALLOC_ITERS`` = 3
+     - 39,153
+     - 2,035
+     - 17,000
+
+One iteration brings the top nearest its estimate, so ``ALLOC_ITERS`` is 1.
+The sustained permutation still runs at 16 beats per cycle, because it rests on
+chaining, and only uniform traffic loses throughput. The quad is about 2.5 times
+its estimate. Most of the difference is in the descriptor table's age order,
+the four-oldest ranking and the egress FIFO (528 flops a port). No function was
+added or removed to move the count, and the planned sizes above are corrected
+to these figures. The whole block is then about 168,000 cells against the
+73,000 of the first estimate.
 
 
 Floorplan
