@@ -448,7 +448,7 @@ is for the 32 buses of 34 bits that converge on the crossbar.
      - 35,000 cells and 6,000 flops, four SRAMs. The plan's 14,000 cells and
        3,800 flops were corrected after trial synthesis (see below).
    * - Top
-     - 28,000 cells with ``ALLOC_ITERS`` = 1, about 1,300 flops. The plan's
+     - 28,000 cells with ``ALLOC_ITERS`` = 1, about 1,600 flops. The plan's
        17,000 cells with two iterations were corrected after trial synthesis.
    * - Power
      - About 250 mW at the typical corner, assumed until the first power run.
@@ -476,15 +476,15 @@ mapper inserts, since placement removes them and repair adds its own.
      - 14,000
    * - ``lagan_xbar``, ``ALLOC_ITERS`` = 1
      - 27,510
-     - 1,299
+     - 1,555
      - 17,000
    * - ``lagan_xbar``, ``ALLOC_ITERS`` = 2
      - 33,531
-     - 1,667
+     - 1,923
      - 17,000
    * - ``lagan_xbar``, ``ALLOC_ITERS`` = 3
      - 39,153
-     - 2,035
+     - 2,291
      - 17,000
 
 One iteration brings the top nearest its estimate, so ``ALLOC_ITERS`` is 1.
