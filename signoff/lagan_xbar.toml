@@ -52,3 +52,47 @@ scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
 modes = ["func", "bist"]
 reason = "outside reset pins, each released through its own two-flop reset synchronizer"
+
+# Port budgets that the specification leaves to the implementation
+# Link and APB ports keep their functional budgets in shift mode, where the clocks are slower.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Scan data outside shift mode carries no tester data and keeps half the clk period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 4.0]
+
+# Resets: the raw pins reach the flops directly in test mode, so each keeps a budget in its domain
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "presetn"
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "trst_n"
+input_ns = [0.0, 5.0]

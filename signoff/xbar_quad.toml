@@ -38,3 +38,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement, and scan_out is tied low in the RTL"
+
+# Port budgets: the top's less the wire inside the top (constraints/xbar_quad.sdc derives them)
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "tx_*"
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "al_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "xb_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
