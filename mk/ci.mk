@@ -1,6 +1,6 @@
 # CI and sign-off entry points
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
 CI_OUT := $(BUILD)/ci
 QUAD_PLACED_ODB = $(QUAD_DIR)/4_global.odb
 TOP_SYNTH_NETLIST = $(TOP_DIR)/synth/netlist.v
@@ -12,8 +12,8 @@ QUAD_SYNTH_NETLIST = $(QUAD_DIR)/synth/netlist.v
 ci: ci-unit ci-function-top ci-function-quad ci-flow ci-early-quad ci-early-top ci-floorplan-quad ci-reset-x
 	@echo "CI: all steps passed"
 
-# Sign-off of function: lock, design, bench (and mutants once listed in CI_FUNCTION)
-CI_FUNCTION ?= lock,design,bench
+# Sign-off of function: lock, design, bench and mutants
+CI_FUNCTION ?= lock,design,bench,mutants
 
 ci-function-top:
 	signoff run signoff/lagan_xbar.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lagan_xbar.function

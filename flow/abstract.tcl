@@ -1,0 +1,46 @@
+# Views of a placed block for the level above
+
+source $::env(FLOW_REPO)/flow/procs.tcl
+source [block_file setup.tcl]
+set corner $::env(FLOW_CORNER)
+set views $stage_dir/views
+
+# Read one corner alone, so that each view gets its own corner's delays
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+set liberty_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}}
+lassign [dict get $liberty_names $corner] cell_corner sram_corner
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+
+# Read the quad with its clock tree, so that the model carries the quad's insertion delay
+read_db $stage_dir/6_cts.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# Take the drivers off the inputs, or every arc would count the clock port's driver
+set_drive 0 [all_inputs]
+
+# Write Liberty, marked as an estimate
+set model $views/xbar_quad_$corner.lib
+write_timing_model -library_name xbar_quad_$corner -cell_name $design $model.tmp
+set fh [open $model.tmp]
+set text [read $fh]
+close $fh
+set fh [open $model w]
+puts $fh "/* Estimate: timing model of the placed xbar_quad ($corner corner) with its clock tree and */"
+puts $fh "/* placement parasitics. It is replaced by the routed quad's model. */"
+puts -nonewline $fh $text
+close $fh
+file delete $model.tmp
+log "wrote [file tail $model]"
+
+# Write abstract once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/xbar_quad.lef
+  log "wrote xbar_quad.lef"
+}

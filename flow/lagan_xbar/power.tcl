@@ -1,0 +1,29 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build ring and straps
+# Five taps a rail on the ring's west and east sides feed the block. TopMetal2 straps carry the whole
+# block's current from both sides to the spine. At 250 mW (208 mA) a uniform load fed from both ends
+# of 3.59 mm drops I L R / 8 W, which stays under 1% (12 mV) with W = 120 um of TopMetal2 a rail at
+# 0.0145 ohm a square: twelve straps of 10 um. Ring and straps stop at the keep-out, whose
+# obstructions pdngen leaves alone, so each half of the north edge is fed from its own side.
+set core [[ord::get_db_block] getCoreArea]
+set strap_pitch [snap [expr {[ord::dbu_to_microns [$core dy]] / 12}] 4.0]
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 15.0 -spacings 3.0 -core_offsets 4.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the quads from TopMetal2 to their TopMetal1 supply pins
+define_pdn_grid -name quad -macro -cells $quad_master -voltage_domains CORE
+add_pdn_connect -grid quad -layers {TopMetal1 TopMetal2}
+
+pdngen

@@ -1,0 +1,39 @@
+# Top settings
+
+set design lagan_xbar
+set sdc_file $::env(FLOW_REPO)/constraints/lagan_xbar.sdc
+set quad_views $::env(FLOW_QUAD_DIR)/views
+set block_lefs [list $quad_views/xbar_quad.lef]
+set block_libs [list slow $quad_views/xbar_quad_slow.lib fast $quad_views/xbar_quad_fast.lib]
+
+# Die and core
+# The die follows the quad: two quads and the 540 um spine across, two quads and a channel of at
+# most 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. With the quad of
+# 1,480 by 1,345 um that is 3,590 by 2,820 um, 1.27 to 1.
+set spine_width 540.0
+set quad_channel 38.0
+set ring_margin 45.0
+
+# Macros
+set quad_master xbar_quad
+set macro_halo 4.0
+
+# Placement and routing
+set place_density 0.55
+set signal_layers Metal2-TopMetal2
+
+# Paths watched in timing reports
+set watched_paths {
+  "Allocator iteration, quad requests across the spine" -through u_quad*/al_req*
+  "Allocator stage registers" -to u_alloc.g_stage*
+  "Allocator commit" -to {al_grant* al_held_output* al_output_busy* al_input_busy*}
+  "Crossbar, quad read data across the spine" -through u_quad*/xb_in_data*
+  "Crossbar register to quad egress across the spine" -through u_quad*/xb_out_data*
+}
+
+# Repair stops short of this core utilization, which the quads alone take to 81%
+set repair_max_utilization 92
+
+# Quad outputs that the quad's RTL ties low until the chains are stitched; the quad's timing model
+# has no arc to them, so the flow holds them at 0 to keep the top's scan outputs constrained
+set tied_low_pins {u_quad*/scan_out*}

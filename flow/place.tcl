@@ -1,0 +1,45 @@
+# Placement stages
+
+source $::env(FLOW_REPO)/flow/procs.tcl
+source [block_file setup.tcl]
+set step $::env(FLOW_STEP)
+
+set_thread_count $::env(FLOW_THREADS)
+
+if {$step eq "global"} {
+  load_stage 3_power
+  read_constraints flow
+  set_routing_layers -signal $signal_layers
+  set_dont_use $dont_use_cells
+
+  # Spread cells with timing and routability in view
+  global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+  check_macros
+  save_stage 4_global
+} else {
+  load_stage 4_global
+  read_constraints flow
+  set_routing_layers -signal $signal_layers
+  set_dont_use $dont_use_cells
+
+  # Share tie cells among up to eight pins
+  # Every sg13g2 flop has a reset pin, so each flop without a reset ties RESET_B high; one tie cell
+  # a pin would add about 5,000 cells to the quad.
+  repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
+  repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
+
+  # Repair slew, capacitance and fanout, then legalize
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Repair setup with ideal clocks, then legalize again
+  repair_timing -setup -setup_margin 0.1 -max_utilization $repair_max_utilization
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_macros
+  report_design_area
+  save_stage 5_place
+}

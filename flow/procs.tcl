@@ -1,0 +1,240 @@
+# Shared flow procedures
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set stage_dir $::env(FLOW_DIR)
+
+proc block_file {name} {
+  return $::env(FLOW_REPO)/flow/$::env(FLOW_DESIGN)/$name
+}
+
+proc log {message} {
+  puts "flow: $message"
+}
+
+# Read technology, cells and macros at the slow and fast corners
+proc read_libraries {} {
+  global platform sram_dir block_lefs block_libs
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+  foreach {corner lib} $block_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc set_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Read a stage's database with the libraries and wire parasitics
+proc load_stage {name} {
+  global stage_dir
+  read_libraries
+  read_db $stage_dir/$name.odb
+  set_wire_parasitics
+}
+
+proc save_stage {name} {
+  global stage_dir
+  write_db $stage_dir/$name.odb.tmp
+  file rename -force $stage_dir/$name.odb.tmp $stage_dir/$name.odb
+  log "saved $name.odb"
+}
+
+# Read one mode's constraints and fail on any query that matches nothing
+proc read_constraints {mode} {
+  global sdc_file
+  set ::env(SIGNOFF_MODE) $mode
+  set ::constraint_misses {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::flow_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::constraint_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {uplevel #0 [list source $sdc_file]} result]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query {}
+    rename ::flow_$query ::$query
+  }
+  if {$status} {
+    error "reading [file tail $sdc_file] in mode $mode: $result"
+  }
+  foreach miss $::constraint_misses {
+    puts "flow: ERROR constraint matches nothing: $miss"
+  }
+  if {[llength $::constraint_misses]} {
+    error "[llength $::constraint_misses] constraint(s) in [file tail $sdc_file] match nothing in mode $mode"
+  }
+  if {[info exists ::tied_low_pins]} {
+    set_case_analysis 0 [get_pins $::tied_low_pins]
+  }
+  log "read [file tail $sdc_file] in mode $mode"
+}
+
+# Fail on unclocked registers, unconstrained endpoints and ports without a budget
+proc check_constraints {mode} {
+  set report $::stage_dir/check_setup_$mode.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    -no_input_delay -no_output_delay > $report
+  if {[file size $report] > 0} {
+    puts [exec head -40 $report]
+    error "check_setup in mode $mode found problems, see [file tail $report]"
+  }
+  log "constraints complete in mode $mode"
+}
+
+# Put pins in the given order along one die edge, from start towards higher coordinates
+proc place_edge_pins {names edge layer start step} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set position $start
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "place_edge_pins: no port $name"
+    }
+    switch $edge {
+      west  { set location [list [ord::dbu_to_microns [$die xMin]] $position]; set size {1.0 0.2} }
+      east  { set location [list [ord::dbu_to_microns [$die xMax]] $position]; set size {1.0 0.2} }
+      south { set location [list $position [ord::dbu_to_microns [$die yMin]]]; set size {0.2 1.0} }
+      north { set location [list $position [ord::dbu_to_microns [$die yMax]]]; set size {0.2 1.0} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  return $position
+}
+
+# Bits of a bus port from high to low, or the port itself
+proc port_bits {name {high ""} {low ""}} {
+  if {$high eq ""} {
+    return [list $name]
+  }
+  set bits {}
+  for {set bit $high} {$bit >= $low} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Macro instances of one master, in dictionary order of their names
+proc find_macros {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the core or over another macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set errors {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      lappend errors "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend errors "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend errors "$name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend errors "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach error $errors {
+    puts "flow: ERROR illegal macro placement: $error"
+  }
+  if {[llength $errors]} {
+    error "[llength $errors] illegal macro placement(s)"
+  }
+  log "[expr {[llength $boxes] / 2}] macros placed legally"
+}
+
+# Fail on a supply pin off its net, or a grid that leaves an instance or a shape unconnected
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        puts "flow: ERROR unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open unconnected supply pin(s)"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $::stage_dir/power_grid_$net.rpt} result]} {
+      error "power grid check of $net failed: $result"
+    }
+  }
+  log "every supply pin connected, grid complete"
+}
+
+# Cells that placement and repair never add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_*}
+
+# Join the pins that scan_replace leaves open
+# The enable goes to scan_en, so that every mode times the flop input it selects. Until the chains
+# are stitched, each flop's scan data pin takes its own output, which gives shift mode a real
+# flop-to-flop path and leaves no input open.
+proc connect_scan_pins {block} {
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    [$inst findITerm SCE] connect $scan_en_net
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $net
+    }
+    [$inst findITerm SCD] connect [$output getNet]
+    incr count
+  }
+  log "$count scan flops"
+}
