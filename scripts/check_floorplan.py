@@ -1,11 +1,12 @@
 # Floorplan and scan targets of a placed level
 #
 # Run inside OpenROAD:
-#   openroad -python -exit scripts/check_floorplan.py -- --level xbar_quad --odb build/.../3_place.odb --config flow/xbar_quad/config.mk
+#   openroad -python -exit scripts/check_floorplan.py -- --level xbar_quad --odb build/.../3_place.odb --config flow/xbar_quad/setup.tcl
 # Prints one line per target and closes with "N passed, N failed". Exit 1 on any failure or on a target
 # that cannot be judged.
 
 import argparse
+import os
 import re
 import sys
 
@@ -28,6 +29,18 @@ results = []
 def judge(name, ok, detail):
     results.append(ok)
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+
+
+def rect_of(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def overlaps(one, two):
+    return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
 
 def um(block, value):
@@ -96,9 +109,9 @@ def check_config(config, level):
     except OSError as error:
         judge("config/read", False, str(error))
         return
-    match = re.search(r"^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", text, re.M)
-    judge("config/top_layer", bool(match) and match.group(1) == TOP_LAYER[level],
-          f"MAX_ROUTING_LAYER = {match.group(1) if match else 'unset'}, target {TOP_LAYER[level]}")
+    match = re.search(r"^\s*set\s+signal_layers\s+(\w+)-(\w+)", text, re.M)
+    judge("config/top_layer", bool(match) and match.group(2) == TOP_LAYER[level],
+          f"signal layers {match.group(1)} to {match.group(2)}, top target {TOP_LAYER[level]}" if match else "signal_layers is not set")
 
 
 def check_quad(block):
@@ -136,20 +149,20 @@ def check_top(block):
             judge(f"channel/{north}_{south}", 0 <= gap <= CHANNEL_MAX_UM, f"{gap:.1f} um (at most {CHANNEL_MAX_UM})")
     # Keep-out on the north edge over the spine
     width, height = die.dx(), die.dy()
-    keep = odb.Rect(int(die.xMin() + 0.45 * width), int(die.yMax() - 0.1 * height), int(die.xMin() + 0.55 * width), die.yMax())
-    blocked = [b for b in block.getBlockages() if b.getBBox().getBox().contains(keep)]
+    keep = (int(die.xMin() + 0.45 * width), int(die.yMax() - 0.1 * height), int(die.xMin() + 0.55 * width), die.yMax())
+    blocked = [b for b in block.getBlockages() if contains(rect_of(b.getBBox()), keep)]
     judge("keepout/placement", bool(blocked), "placement blockage covers the keep-out" if blocked else "no placement blockage covers the keep-out")
-    layers = {o.getTechLayer().getName() for o in block.getObstructions() if o.getBBox().getBox().contains(keep)}
+    layers = {o.getBBox().getTechLayer().getName() for o in block.getObstructions() if contains(rect_of(o.getBBox()), keep)}
     routing = {l.getName() for l in block.getTech().getLayers() if l.getType() == "ROUTING"}
     judge("keepout/layers", routing <= layers, f"obstructed {sorted(layers)}" if routing <= layers else f"unobstructed {sorted(routing - layers)}")
     intruders = []
     for inst in block.getInsts():
-        if inst.isPlaced() and inst.getBBox().getBox().overlaps(keep):
+        if inst.isPlaced() and overlaps(rect_of(inst.getBBox()), keep):
             intruders.append(inst.getName())
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
-                if wire.getBox().overlaps(keep) and not (wire.getBox().xMax() <= keep.xMin() or wire.getBox().xMin() >= keep.xMax()):
+                if overlaps(rect_of(wire), keep):
                     intruders.append(f"{net.getName()}:{wire.getTechLayer().getName()}")
     judge("keepout/empty", not intruders, "no cell or supply wire inside" if not intruders else f"inside: {intruders[:4]}")
     check_pins(block, r"(apb|tap)_\w+(\[\d+\])?", "south", "apb_tap")
@@ -167,7 +180,8 @@ def check_scan(block, level):
     outs = placed_pins(block, r"scan_out(\[\d+\])?")
     judge("scan/ports", len(ins) == SCAN_CHAINS[level] and len(outs) == SCAN_CHAINS[level],
           f"{len(ins)} scan_in, {len(outs)} scan_out (target {SCAN_CHAINS[level]})")
-    flops = [i for i in block.getInsts() if i.getMaster().isSequential() and not i.getMaster().getName().startswith(("sg13g2_dl", "sg13g2_slgcp", "sg13g2_lgcp"))]
+    flops = [i for i in block.getInsts() if i.getMaster().isSequential() and not i.getMaster().isBlock()
+             and not i.getMaster().getName().startswith(("sg13g2_dl", "sg13g2_slgcp", "sg13g2_lgcp"))]
     plain = [i.getName() for i in flops if not i.getMaster().getName().startswith("sg13g2_sdf")]
     judge("scan/flops", bool(flops) and not plain, f"{len(flops)} flops, all scan flops" if not plain else f"{len(plain)} plain flops, e.g. {plain[:3]}")
 
@@ -180,14 +194,15 @@ def main():
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
     db = odb.dbDatabase.create()
-    try:
-        odb.read_db(db, args.odb)
-    except Exception as error:
-        judge("read", False, f"{args.odb}: {error}")
-    block = db.getChip().getBlock() if db.getChip() else None
-    if block is None:
-        judge("read", False, f"{args.odb} holds no block")
+    block = None
+    if not os.path.isfile(args.odb):
+        judge("read", False, f"{args.odb} does not exist")
     else:
+        odb.read_db(db, args.odb)
+        block = db.getChip().getBlock() if db.getChip() else None
+    if block is None and os.path.isfile(args.odb):
+        judge("read", False, f"{args.odb} holds no block")
+    elif block is not None:
         print(f"checking {args.level} in {args.odb}", flush=True)
         check_config(args.config, args.level)
         if args.level == "xbar_quad":
