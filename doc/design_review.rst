@@ -124,7 +124,7 @@ runs by the check that covers them.
        the output back, again and again.
      - serious
      - After two pass-overs the input asks only for its first choice, which
-       then counts as contention and is reserved for it.
+       then counts as contention even while the input is busy.
      - ``+test=contention``
    * - DR-17
      - An output is disabled while its ``tx`` carries a packet. The packet is

@@ -355,10 +355,11 @@ Passing over
 
 An input that is granted an output other than its first choice has passed its
 first choice over. After two such grants the input asks only for its first
-choice, and that output is reserved for it (for the lowest-numbered such input
-when there are several) until it has been granted. So once a packet has been
-its input's first choice for 8 cycles, the input starts at most two packets for
-other outputs before it, as long as it stays the first choice.
+choice, and it counts as contention for that output even while it holds
+another one, so the output's holder releases it at its next packet end. The
+output then goes to a requesting input by its round robin. So once a packet has
+been its input's first choice for 8 cycles, the input starts at most two
+packets for other outputs before it, as long as it stays the first choice.
 
 Flow order
 ~~~~~~~~~~

@@ -50,8 +50,8 @@ the same input to the same output without a new allocation, when that packet is
 the input's first choice and no other idle input requests the output. Two
 further rules keep chaining fair. Contention counts only idle inputs, so busy
 inputs do not break chains they cannot use. An input whose first choice has been
-passed over twice asks only for it and gets the output reserved, which bounds
-the unfairness of chaining to two packets.
+passed over twice asks only for it and counts as contention for it even while
+busy, which bounds the unfairness of chaining to two packets.
 
 Allocation
 ~~~~~~~~~~
@@ -107,8 +107,7 @@ units in a spine between the quads.
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind ``xbar_sram``
    * - top
      - Allocator
-     - ``ALLOC_ITERS`` iteration stages, commit, busy masks, contention and
-       reservation
+     - ``ALLOC_ITERS`` iteration stages, commit, busy masks and contention
    * - top
      - Crossbar
      - 16 multiplexers of 34 bits, bit-sliced, output register, stop return
@@ -680,4 +679,31 @@ Protocol model results
 ----------------------
 
 The allocation and ordering protocol between the quads and the allocator is
-checked with Murphi models, which ``make model`` runs.
+checked with two Murphi models, which ``make model`` runs with rumur. The
+message model covers request, grant, commit, chaining, release, contention and
+the pass-over rule with two inputs, two outputs and two priorities (290,990
+states), and with three inputs and one priority (3,821,604 states). The
+pipeline model runs the allocator cycle by cycle with all its tables at one,
+two and three iterations (27,227 to 624,431 states). Both check ownership,
+data, flow order, deadlock and a bound on the wait of a first choice. The models
+leave out widths, page accounting, disable and BIST, and check two priorities
+only with two inputs.
+
+The models found two faults in the plan's allocation rules, and both are fixed
+in this specification and the RTL.
+
+- Reserving an output for an input whose first choice was passed over starves a
+  third input that never becomes urgent. With three inputs and two outputs the
+  reservation moves the output's grant pointer past that input every time.
+  There is no reservation. An urgent input asks only for its first choice and
+  counts as contention, which together with the round robin bounds every wait
+  (five counted packet starts with two inputs, eight with three).
+- A later iteration that takes any idle input and free output at its own cycle
+  freezes the round-robin pointers, because a match that an allocation's first
+  iteration could not see commits as a later-iteration match and moves no
+  pointer. Iteration k passes on only the requests that were free at its
+  allocation's first iteration.
+
+Each counterexample is written as a directed bench case in the models' notes.
+The testbench runs ``contention`` and ``random`` cover round robin and order,
+but the eight directed cases are not yet in the testbench.

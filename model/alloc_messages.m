@@ -69,7 +69,7 @@ var
   egress: array [output_t] of egress_t;
   waited: 0..WAIT_BOUND;
 
--- Queue helpers
+-- Queue lookups
 
 function first_choice(i: input_t): pick_t;
 var best: pick_t;

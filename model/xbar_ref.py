@@ -20,7 +20,8 @@ PACE = {WIDTH_X1: 4, WIDTH_X2: 2, WIDTH_X4: 1}
 # rx handshake of the head to tx_valid with the head, x4 to x4, two iterations
 HEAD_LATENCY_X4 = 11
 
-# Cycles after a disable write before a new head surely sees the port inactive
+# Cycles after the disabling APB write ends (apb_pready) before a new head
+# surely sees the port inactive
 DISABLE_SETTLE = 4
 
 COUNTERS = ("RX_PACKETS", "TX_PACKETS", "RX_DROPS", "TX_DROPS", "ERRORS")

@@ -26,12 +26,6 @@ module xbar_alloc
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant_mask;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] accept_mask;
 
-  logic [NUM_PORTS-1:0]                reserved;
-  logic [NUM_PORTS-1:0][PORT_BITS-1:0] reserved_input;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] reserve_candidate;
-  logic [NUM_PORTS-1:0]                reserve_keep;
-  logic [NUM_PORTS-1:0]                reserve_found;
-  logic [NUM_PORTS-1:0][PORT_BITS-1:0] reserve_pick;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] available;
   logic [NUM_PORTS-1:0]                contended_next;
@@ -64,11 +58,11 @@ module xbar_alloc
     end
   end
 
-  // Pair idle inputs with free outputs not reserved for another input
+  // Pair idle inputs with free outputs
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
-        available[i][o] = ~input_busy[i] & ~output_busy[o] & (~reserved[o] | (reserved_input[o] == PORT_BITS'(i)));
+        available[i][o] = ~input_busy[i] & ~output_busy[o];
       end
     end
   end
@@ -178,42 +172,6 @@ module xbar_alloc
         end
         if (commit_output[o] & commit_first[o]) begin
           grant_pointer[o] <= commit_source[o] + 1'b1;
-        end
-      end
-    end
-  end
-
-  // Reserve an output for the lowest-numbered idle urgent input that wants it first
-  always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        reserve_candidate[o][i] = urgent[i] & first_valid[i] & ~input_busy[i] & (first_choice[i] == PORT_BITS'(o));
-      end
-    end
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      reserve_keep[o] = reserved[o] & reserve_candidate[o][reserved_input[o]];
-      reserve_found[o] = |reserve_candidate[o];
-      reserve_pick[o] = '0;
-      for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-        if (reserve_candidate[o][i]) begin
-          reserve_pick[o] = PORT_BITS'(i);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reserved <= '0;
-      reserved_input <= '0;
-    end else if (clear) begin
-      reserved <= '0;
-      reserved_input <= '0;
-    end else begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        if (!reserve_keep[o]) begin
-          reserved[o] <= reserve_found[o];
-          reserved_input[o] <= reserve_pick[o];
         end
       end
     end
