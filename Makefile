@@ -7,7 +7,9 @@ export TMPDIR := /tmp
 BUILD := build
 THREADS ?= 4
 
-include $(wildcard mk/*.mk)
+# The flow defines the build folders that the other fragments name
+include mk/flow.mk
+include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 
 .PHONY: help
 help:

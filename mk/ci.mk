@@ -10,7 +10,7 @@ QUAD_SYNTH_NETLIST = $(QUAD_DIR)/synth/netlist.v
 
 # Everything CI runs, in the order of the README's table
 ci: ci-unit ci-function-top ci-function-quad ci-flow ci-early-quad ci-early-top ci-floorplan-quad ci-reset-x
-	@echo "CI: all steps passed"
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of function: lock, design, bench and mutants
 CI_FUNCTION ?= lock,design,bench,mutants
