@@ -37,6 +37,9 @@
   int rx_head_cycles [PORTS];
   int admission_checks;
 
+  // Set while nothing of an input can be read, so that its page count is exact
+  bit pages_exact [PORTS];
+
   // Expected order per input, output and priority
   int order_queue [ORDER_QUEUES][$];
 
@@ -68,6 +71,9 @@
   int rx_pause_max [PORTS];
   int rx_withdraw_permille [PORTS];
   bit rx_withdraw_now [PORTS];
+  int rx_break_beat [PORTS];
+  int rx_break_cycles [PORTS];
+  bit rx_break_done [PORTS];
   bit rx_hold [PORTS];
   bit sideband_noise;
   int sideband_noise_prio;
@@ -271,6 +277,22 @@
     return pages_held[port] <= 11 && cycles >= 2;
   endfunction
 
+  // With the page count exact, a head needs 10 free pages, or 5 and its second cycle on the pins
+  function automatic void check_exact_admission(input int port, input int id, input int cycles);
+    int free_pages;
+    free_pages = 16 - pages_held[port];
+    if (packet_prio[id] == 0 && free_pages < 10) begin
+      fail($sformatf("rx%0d: priority-0 head of packet %0d accepted with %0d free pages", port, id, free_pages));
+    end
+    if (packet_prio[id] != 0 && free_pages < 5) begin
+      fail($sformatf("rx%0d: head of packet %0d accepted with %0d free pages", port, id, free_pages));
+    end
+    if (packet_prio[id] != 0 && free_pages < 10 && cycles < 2) begin
+      fail($sformatf("rx%0d: priority-%0d head of packet %0d accepted in its first cycle with %0d free pages", port,
+                     packet_prio[id], id, free_pages));
+    end
+  endfunction
+
   // Drive one ingress port for the coming edge
   task automatic rx_step(input int port, input int now);
     int id;
@@ -304,6 +326,7 @@
         rx_packet[port] = id;
         rx_beat[port] = 0;
         rx_head_shown[port] = 1'b0;
+        rx_break_done[port] = 1'b0;
       end
     end else if (rx_beat[port] == 0) begin
       if (rx_head_shown[port] && rx_withdraw_now[port]) begin
@@ -321,6 +344,10 @@
     end else begin
       if (rx_wait[port] > 0) begin
         rx_wait[port]--;
+        pause = 1'b1;
+      end else if (rx_beat[port] == rx_break_beat[port] && !rx_break_done[port]) begin
+        rx_break_done[port] = 1'b1;
+        rx_wait[port] = rx_break_cycles[port] - 1;
         pause = 1'b1;
       end else if (random_chance(rx_pause_permille[port])) begin
         rx_wait[port] = random_below(rx_pause_max[port]);
@@ -365,6 +392,9 @@
     // Account for a transfer at the coming edge
     if (valid && rx_ready[port] && rst_n) begin
       if (rx_beat[port] == 0) begin
+        if (link_checks_on && pages_exact[port]) begin
+          check_exact_admission(port, id, rx_head_cycles[port]);
+        end
         accept_head(port, id, now);
       end
       rx_last_fire_edge[port] = now;
@@ -431,6 +461,11 @@
         id = -2;
       end else begin
         check_order(port, id);
+        if (width_known[port] && width_known[packet_input[id]] && port_width[packet_input[id]] < port_width[port] &&
+            !(packet_complete_edge[id] >= 0 && packet_complete_edge[id] < now)) begin
+          fail($sformatf("tx%0d: packet %0d from the narrower rx%0d began before its last beat was received", port,
+                         id, packet_input[id]));
+        end
         packet_tx_head_edge[id] = now;
         if (verbose) begin
           note($sformatf("tx%0d: head of packet %0d from rx%0d", port, id, packet_input[id]));
@@ -537,6 +572,7 @@
       tx_in_packet[port] = 1'b0;
       tx_pending[port] = 1'b0;
       tx_last_fire_edge[port] = -100;
+      pages_exact[port] = 1'b0;
       port_state[port] = PORT_ACTIVE;
       port_width[port] = WIDTH_X4;
       width_known[port] = 1'b1;
@@ -658,11 +694,15 @@
       rx_pause_max[port] = 1;
       rx_withdraw_permille[port] = 0;
       rx_withdraw_now[port] = 1'b0;
+      rx_break_beat[port] = -1;
+      rx_break_cycles[port] = 0;
+      rx_break_done[port] = 1'b0;
       rx_hold[port] = 1'b0;
       rx_heads_accepted[port] = 0;
       rx_head_cycles[port] = 0;
       pages_held[port] = 0;
       packets_held[port] = 0;
+      pages_exact[port] = 1'b0;
       tx_packet[port] = -1;
       tx_beat[port] = 0;
       tx_in_packet[port] = 1'b0;
@@ -695,6 +735,7 @@
       rx_pause_permille[port] = 0;
       rx_pause_max[port] = 1;
       rx_withdraw_permille[port] = 0;
+      rx_break_beat[port] = -1;
       rx_hold[port] = 1'b0;
       tx_stall_permille[port] = 0;
       tx_hold[port] = 1'b0;

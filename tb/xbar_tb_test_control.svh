@@ -9,6 +9,30 @@
   // BIST shows running within 8 tck cycles of the Update-DR that starts it
   localparam int BIST_START_TCK = 8;
 
+  // March C- twice over 256 words, one operation per cycle
+  localparam int BIST_TEST_CYCLES = 5120;
+
+  // On an idle switch the steps around the test (crossing, idle check, re-initialization) take a few
+  // dozen cycles; a tenth of the test time is allowed for them
+  localparam int BIST_IDLE_MARGIN = 512;
+
+  // A run lasts at least the test itself, and on an idle switch little more
+  function automatic void check_bist_time(input bit idle_switch, input string what);
+    int longest;
+    int shortest;
+    longest = bist_done_edge - bist_start_edge;
+    shortest = bist_busy_edge - bist_running_edge;
+    note($sformatf("%s: BIST ran between %0d and %0d cycles", what, shortest, longest));
+    check(longest >= BIST_TEST_CYCLES,
+          $sformatf("%s: BIST done at most %0d cycles after its start, the test takes %0d", what, longest,
+                    BIST_TEST_CYCLES));
+    if (idle_switch) begin
+      check(shortest <= BIST_TEST_CYCLES + BIST_IDLE_MARGIN,
+            $sformatf("%s: BIST on an idle switch ran at least %0d cycles, the test takes %0d", what, shortest,
+                      BIST_TEST_CYCLES));
+    end
+  endfunction
+
   // Queue a few packets on every port except the one left for register checks
   task automatic background_traffic(input int count, input int quiet_port);
     /*verilator unroll_disable*/
@@ -54,14 +78,24 @@
     end
   endtask
 
+  // Edges that bound a run: its start request, the poll that saw it running, the last poll before done
+  // and the poll that saw done
+  int bist_start_edge;
+  int bist_running_edge;
+  int bist_busy_edge;
+  int bist_done_edge;
+
   task automatic wait_bist_done(input int limit, output logic [31:0] status);
     int start;
     start = edge_count;
+    bist_busy_edge = edge_count;
     read_bist_status(status);
     while (!status[BIST_STATUS_DONE] && edge_count - start < limit) begin
+      bist_busy_edge = apb_start_edge;
       wait_cycles(50);
       read_bist_status(status);
     end
+    bist_done_edge = apb_end_edge;
     if (!status[BIST_STATUS_DONE]) begin
       fail($sformatf("bist: not done after %0d cycles (BIST_STATUS %08h)", limit, status));
     end
@@ -86,9 +120,11 @@
   // Start a run and check that it shows running in time
   task automatic bist_start_checked(input logic [15:0] mask, input string what);
     logic [31:0] status;
+    bist_start_edge = edge_count;
     tap_bist_start(mask);
     repeat (BIST_START_TCK - 1) @(posedge tck);
     read_bist_status(status);
+    bist_running_edge = apb_end_edge;
     check(status[BIST_STATUS_RUNNING] && !status[BIST_STATUS_DONE],
           $sformatf("%s: BIST_STATUS %08h %0d tck cycles after the start", what, status, BIST_START_TCK));
   endtask
@@ -661,6 +697,7 @@
     pulse_trst_aligned();
     tap_after_trst();
     wait_bist_done(BIST_LIMIT_CYCLES, status);
+    check_bist_time(1'b1, "tap");
     check(status[2:0] == 3'b011, $sformatf("tap: BIST_STATUS %08h after the run", status));
     apb_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a passing run");
     check_tap_bist_status(16'h0, no_address, "tap");
@@ -744,6 +781,7 @@
     end
     background_traffic(10, -1);
     wait_cycles(300);
+    bist_start_edge = edge_count;
     tap_bist_start(16'hFFFF);
 
     // Between two polls that both show running, no head may have been accepted
@@ -771,6 +809,10 @@
       wait_cycles(random_range(20, 80));
     end
     bist_requested = 1'b0;
+    bist_done_edge = apb_end_edge;
+    bist_running_edge = bist_done_edge;
+    bist_busy_edge = bist_done_edge;
+    check_bist_time(1'b0, "bist_traffic");
     check(polls_running > 1, "bist_traffic: BIST_STATUS showed running in fewer than two polls");
     check(status[2:0] == 3'b011, $sformatf("bist_traffic: BIST_STATUS %08h after the run", status));
     check_tap_bist_status(16'h0, no_address, "bist_traffic");

@@ -91,10 +91,10 @@
     widths[0] = WIDTH_X1;
     widths[1] = WIDTH_X2;
     widths[2] = WIDTH_X4;
-    group[0][0] = 0;
+    group[0][0] = 9;
     group[0][1] = 5;
     group[0][2] = 10;
-    group[1][0] = 12;
+    group[1][0] = 14;
     group[1][1] = 7;
     group[1][2] = 3;
     /*verilator unroll_disable*/
@@ -164,6 +164,13 @@
                             length, widths[b]));
             check(tx_valid_gap_cycles[dest] == 0,
                   $sformatf("latency: tx%0d paused %0d cycles inside a packet", dest, tx_valid_gap_cycles[dest]));
+
+            // An input as wide as the output or wider passes the packet through
+            if (a >= b && length == MAX_BEATS) begin
+              check(packet_tx_head_edge[id] < packet_complete_edge[id],
+                    $sformatf("latency: rx%0d x%0d to tx%0d x%0d stored the whole packet before sending it", source,
+                              1 << a, dest, 1 << b));
+            end
           end
         end
       end
@@ -272,6 +279,40 @@
     end
   endtask
 
+  // After two pass-overs the victim gets the shared output, with at most one more packet of the holder
+  function automatic void check_starvation(input int holder, input int victim, input int shared_output,
+                                           input int other_output, input int id_p);
+    int count_x;
+    int count_y;
+    int second_y_edge;
+    count_y = 0;
+    second_y_edge = packet_accept_edge[id_p];
+    foreach (tx_start_log[other_output][k]) begin
+      int id;
+      id = tx_start_log[other_output][k];
+      if (packet_input[id] == victim && packet_tx_head_edge[id] > packet_accept_edge[id_p] &&
+          packet_tx_head_edge[id] < packet_tx_head_edge[id_p]) begin
+        count_y++;
+        if (count_y == 2) begin
+          second_y_edge = packet_tx_head_edge[id];
+        end
+      end
+    end
+    count_x = 0;
+    for (int id = 0; id < packet_count; id++) begin
+      if (packet_input[id] == holder && packet_dest[id] == shared_output && packet_tx_head_edge[id] > second_y_edge &&
+          packet_tx_head_edge[id] < packet_tx_head_edge[id_p]) begin
+        count_x++;
+      end
+    end
+    note($sformatf("contention chaining: P of rx%0d waited %0d cycles, behind %0d of its packets and %0d of rx%0d",
+                   victim, packet_tx_head_edge[id_p] - packet_accept_edge[id_p], count_y, count_x, holder));
+    check(count_y <= 2, $sformatf("contention chaining: rx%0d sent %0d packets to tx%0d while P waited", victim,
+                                  count_y, other_output));
+    check(count_x <= 1, $sformatf("contention chaining: rx%0d began %0d packets on tx%0d after rx%0d was passed over %s",
+                                  holder, count_x, shared_output, victim, "twice"));
+  endfunction
+
   task automatic test_contention();
     int inputs [];
     int permutation [PORTS];
@@ -280,8 +321,12 @@
     int first_a;
     int first_variant;
     int count_x;
-    int count_y;
-    int second_y_edge;
+    int holders [3];
+    int victims [3];
+    int shared_outputs [3];
+    int other_outputs [3];
+    int second_a [3];
+    int victim_p [3];
     real beats_per_cycle;
     watchdog_cycles = 40000;
     start_up();
@@ -350,45 +395,36 @@
           $sformatf("contention DR-9: %0.6f beats per cycle with stray packets waiting", beats_per_cycle));
     drain(6000, "contention DR-9");
 
-    // Phase-locked chaining: rx1 chains to tx6, rx2 holds P for tx6 between packets for tx11
-    rx_hold[2] = 1'b1;
-    first_a = new_packet(1, 6, 1, MAX_BEATS);
-    queue_stream(1, 6, 1, MAX_BEATS, 7);
-    void'(new_packet(2, 11, 1, 59));
-    id_p = new_packet(2, 6, 1, 20);
-    queue_stream(2, 11, 1, 59, 6);
-    while (packet_tx_head_edge[first_a + 1] < 0) begin
-      wait_cycles(1);
-    end
-    rx_hold[2] = 1'b0;
-    drain(8000, "contention phase-locked chaining");
-    count_y = 0;
-    second_y_edge = packet_accept_edge[id_p];
+    // Phase-locked chaining in three disjoint sets at once: the holder chains to the shared output, the
+    // victim holds P for it between packets for its other output
+    holders = '{1, 13, 5};
+    victims = '{2, 15, 14};
+    shared_outputs = '{6, 4, 0};
+    other_outputs = '{11, 9, 12};
     /*verilator unroll_disable*/
-    foreach (tx_start_log[11][k]) begin
-      int id;
-      id = tx_start_log[11][k];
-      if (packet_input[id] == 2 && packet_tx_head_edge[id] > packet_accept_edge[id_p] &&
-          packet_tx_head_edge[id] < packet_tx_head_edge[id_p]) begin
-        count_y++;
-        if (count_y == 2) begin
-          second_y_edge = packet_tx_head_edge[id];
+    foreach (holders[s]) begin
+      rx_hold[victims[s]] = 1'b1;
+      void'(new_packet(holders[s], shared_outputs[s], 1, MAX_BEATS));
+      second_a[s] = new_packet(holders[s], shared_outputs[s], 1, MAX_BEATS);
+      queue_stream(holders[s], shared_outputs[s], 1, MAX_BEATS, 6);
+      void'(new_packet(victims[s], other_outputs[s], 1, 59));
+      victim_p[s] = new_packet(victims[s], shared_outputs[s], 1, 20);
+      queue_stream(victims[s], other_outputs[s], 1, 59, 6);
+    end
+    while (rx_hold[victims[0]] || rx_hold[victims[1]] || rx_hold[victims[2]]) begin
+      wait_cycles(1);
+      /*verilator unroll_disable*/
+      foreach (holders[s]) begin
+        if (packet_tx_head_edge[second_a[s]] >= 0) begin
+          rx_hold[victims[s]] = 1'b0;
         end
       end
     end
-    count_x = 0;
+    drain(8000, "contention phase-locked chaining");
     /*verilator unroll_disable*/
-    for (int id = 0; id < packet_count; id++) begin
-      if (packet_input[id] == 1 && packet_dest[id] == 6 && packet_tx_head_edge[id] > second_y_edge &&
-          packet_tx_head_edge[id] < packet_tx_head_edge[id_p]) begin
-        count_x++;
-      end
+    foreach (holders[s]) begin
+      check_starvation(holders[s], victims[s], shared_outputs[s], other_outputs[s], victim_p[s]);
     end
-    note($sformatf("contention chaining: P waited %0d cycles, behind %0d packets of rx2 and then %0d of rx1",
-                   packet_tx_head_edge[id_p] - packet_accept_edge[id_p], count_y, count_x));
-    check(count_y <= 2, $sformatf("contention chaining: rx2 sent %0d packets to tx11 while P waited", count_y));
-    check(count_x <= 1,
-          $sformatf("contention chaining: rx1 began %0d packets on tx6 after rx2 was passed over twice", count_x));
     settle(2000, "contention");
   endtask
 
@@ -398,7 +434,7 @@
     int blocked_for;
     int waited;
     int id_high;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_up();
 
     // Over-length packets are cut at 69 beats
@@ -470,12 +506,29 @@
     tx_hold[11] = 1'b0;
     drain(1500, "limits single beats");
 
-    // Pauses inside cut-through packets and tx_ready stalls
+    // Exact page accounting, descriptor order and discards
+    buffer_probes();
+
+    // Pauses inside cut-through packets on every input, one of them while the output is granted
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      rx_pause_permille[port] = 150;
+      rx_pause_max[port] = (port % 2 == 0) ? 12 : 6;
+      rx_break_beat[port] = 3;
+      rx_break_cycles[port] = 12;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        void'(new_packet(port, (port + 4 + k) % PORTS, random_below(4), random_range(40, MAX_BEATS)));
+      end
+    end
+    drain(3000, "limits pauses at x4");
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      rx_break_beat[port] = -1;
+    end
+
+    // Pauses into a narrower output, and tx_ready stalls
     set_width(3, WIDTH_X1);
-    rx_pause_permille[0] = 150;
-    rx_pause_max[0] = 6;
-    rx_pause_permille[2] = 150;
-    rx_pause_max[2] = 12;
     tx_stall_permille[1] = 250;
     tx_stall_permille[3] = 250;
     /*verilator unroll_disable*/

@@ -97,6 +97,7 @@
     $display("FIGURE %s %0.6f", name, value);
   endtask
 
+  `include "xbar_tb_test_buffer.svh"
   `include "xbar_tb_test_traffic.svh"
   `include "xbar_tb_test_control.svh"
 
