@@ -65,14 +65,6 @@ set_input_delay {*}$at_clk -min 0.0 $link_inputs
 set_output_delay {*}$at_clk -max 3.2 $link_outputs
 set_output_delay {*}$at_clk -min 0.0 $link_outputs
 
-# Test control ports
-# In the flow's own mode both are timed as clk inputs with half the period, so that their trees
-# are built and repaired.
-if {$mode eq "flow"} {
-  set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports {test_mode scan_en}]
-  set_input_delay {*}$at_clk -min 0.0 [get_ports {test_mode scan_en}]
-}
-
 # Scan ports
 # Outside shift mode the chains carry no tester data, and the ports keep half the clk period.
 set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports scan_in*]
@@ -98,6 +90,16 @@ set_input_delay {*}$at_tck -max [expr {$tck_period / 2}] [get_ports {tap_tms tap
 set_input_delay {*}$at_tck -min 0.0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$at_tck -clock_fall -max [expr {$tck_period / 2}] [get_ports tap_tdo]
 set_output_delay {*}$at_tck -clock_fall -min 0.0 [get_ports tap_tdo]
+
+# Test control ports
+# In the flow's own mode both are timed as inputs of every clock with half its period, so that their
+# trees are built and repaired in each domain that they reach.
+if {$mode eq "flow"} {
+  foreach {at period} [list $at_clk $clk_period $at_pclk $pclk_period $at_tck $tck_period] {
+    set_input_delay {*}$at -max [expr {$period / 2}] -add_delay [get_ports {test_mode scan_en}]
+    set_input_delay {*}$at -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+  }
+}
 
 # Resets
 # Each reset is asserted asynchronously and released through its domain's synchronizer, or in test

@@ -4,8 +4,6 @@ source $::env(FLOW_REPO)/flow/procs.tcl
 source [block_file setup.tcl]
 set step $::env(FLOW_STEP)
 
-set_thread_count $::env(FLOW_THREADS)
-
 if {$step eq "global"} {
   load_stage 3_power
   read_constraints flow
@@ -22,11 +20,12 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers
   set_dont_use $dont_use_cells
 
-  # Share tie cells among up to eight pins
-  # Every sg13g2 flop has a reset pin, so each flop without a reset ties RESET_B high; one tie cell
-  # a pin would add about 5,000 cells to the quad.
-  repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
-  repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
+  # Share tie cells among up to eight nearby pins
+  # Every sg13g2 flop has a reset pin, so each flop without a reset ties RESET_B high. One tie cell
+  # a pin, as repair_tie_fanout makes (its -max_fanout had no effect), added 5,254 cells to the quad.
+  share_tie_cells sg13g2_tiehi L_HI 8
+  share_tie_cells sg13g2_tielo L_LO 8
+  global_connect
 
   # Repair slew, capacitance and fanout, then legalize
   estimate_parasitics -placement

@@ -238,3 +238,53 @@ proc connect_scan_pins {block} {
   }
   log "$count scan flops"
 }
+
+# Give every group of nearby cell pins on a tie cell its own tie cell, at most fanout pins each
+proc share_tie_cells {master_name port_name fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set created 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend groups [list [list 0 $x $iterm]]
+      } else {
+        lappend loads [list [expr {$y / 50000}] $x $iterm]
+      }
+    }
+
+    # Group cell pins in 50 um bands, west to east; a macro pin keeps a tie cell of its own, because
+    # the SRAM inputs allow only 0.38 ns of slew
+    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      lappend groups [lrange $loads $first [expr {$first + $fanout - 1}]]
+    }
+    foreach group $groups {
+      set tie [odb::dbInst_create $block $master "tie_[incr created]_[$inst getName]"]
+      set tie_net [odb::dbNet_create $block "[$tie getName]_net"]
+      [$tie findITerm $port_name] connect $tie_net
+      lassign [[lindex $group 0 2] getAvgXY] found x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $tie_net
+      }
+    }
+
+    # Keep the original cell for the ports that it drives
+    if {![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  log "$created $master_name cells, at most $fanout loads each"
+}

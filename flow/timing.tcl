@@ -38,9 +38,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 # Report the paths that the plan watches
 foreach {title option pattern} $watched_paths {
   if {$option eq "-through"} {
-    set objects [get_pins -quiet $pattern]
+    set objects [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
   } else {
-    set objects [get_cells -quiet $pattern]
+    set objects [concat [get_cells -quiet $pattern] [get_ports -quiet $pattern]]
   }
   puts "\n== $title"
   if {![llength $objects]} {

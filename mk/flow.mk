@@ -15,7 +15,7 @@ TOP_RTL = $(FLOW_RTL_DIR)/xbar_pkg.sv $(filter-out $(FLOW_RTL_DIR)/xbar_pkg.sv,$
 FLOW_TOOLS := flow/procs.tcl
 FLOW_RUN = cd $(FLOW_REPO) && FLOW_REPO=$(FLOW_REPO) FLOW_THREADS=$(FLOW_THREADS) FLOW_QUAD_DIR=$(QUAD_DIR)
 
-.PHONY: flow flow-quad flow-top flow-pictures ci-flow flow-force
+.PHONY: flow place flow-quad flow-top flow-pictures ci-flow flow-force
 
 # Rewrite a stage's digest of its inputs only when their content changes, so that a stage reruns
 # on new content but not on the new dates of a fresh checkout
@@ -118,6 +118,7 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 flow-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/5_place_$(mode).txt)
 flow-top: $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/5_place_$(mode).txt)
 flow: flow-quad flow-top
+place: flow
 flow-pictures: $(FLOW_PICTURES)
 
 # Quad through global placement, with its checks in every mode

@@ -66,12 +66,30 @@ these runs did not reach. The records beside this file give causes and fixes.
      - not run
      - not run
      - 8,333,429 (87%, quads in)
+   * - place-5
+     - top
+     - detailed placement, test controls timed in every domain
+     - +0.034
+     - 0.000
+     - -0.336
+     - not run
+     - not run
+     - 33,488 cells
    * - cts-1
      - quad
      - clock tree
      - -0.038
      - -0.089
      - +0.037
+     - not run
+     - not run
+     - 44,008 cells
+   * - cts-2
+     - top
+     - clock tree, stopped in hold repair
+     -
+     -
+     - -0.331
      - not run
      - not run
      -
@@ -83,3 +101,7 @@ Records:
 - ``02_quad_floorplan.rst``: the quad outline resized from the first synthesis.
 - ``03_constraint_modes.rst``: shift-mode budgets and the scan enable tree.
 - ``04_bench_first_runs.rst``: the first bench runs and two RTL faults.
+- ``05_placement.rst``: placement of both levels, the quad model at the top, and
+  the watched paths (allocator, SRAM read, spine).
+- ``06_top_clock_trial.rst``: the top's first clock tree, stopped on hold.
+- ``07_ci_flow.rst``: the checks of the CI flow and each seen to fail.
