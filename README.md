@@ -16,8 +16,8 @@ routing, GDS and the whole `signoff run` are the next step. The bench passes on 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns (milestone: -0.4 ns at placement) | quad +0.125 ns, top +0.132 ns at detailed placement (estimate, no clock tree) | place-3, place-4 in `runs/index.rst` |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +31.2 ns, top +12.6 ns at detailed placement (estimate) | place-3, place-4 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns (milestone: -0.4 ns at placement) | quad +0.125 ns, top +0.034 ns at detailed placement (estimate, no clock tree); quad -0.038 ns after its clock tree | place-3, place-5, cts-1 in `runs/index.rst` |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +31.2 ns, top +13.0 ns at detailed placement (estimate) | place-3, place-5 |
 | Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | bench run `workload` |
 | Packet head to egress between ports of equal width | at most 16 cycles | 10 at x1, x2 and x4 | bench run `latency` |
 | Quad utilization | 53% | 54.5% at global placement, 56.6% after repair | `scripts/check_floorplan.py`, place-3 |
@@ -28,12 +28,13 @@ routing, GDS and the whole `signoff run` are the next step. The bench passes on 
 | Scan shift through every chain | all pass | 20 of 20 on the stitched placed netlists (final netlists not yet built) | `make test-scan-shift-top` |
 | No control output unknown after reset (four-state) | none | none, on both synthesized netlists | `make ci-reset-x` |
 | BIST through the TAP on all 16 macros, planted fault reported | pass | pass on the RTL (final netlist not yet built) | bench run `tap_bist`, `make test-bist-fault` |
-| Mutants caught, all and control | 85% and 70% | quad 60% and 65%, top 63% and 65% | `signoff run --only mutants` |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 83% and 85%, with the one-beat back-to-back check eased | `signoff run --only mutants` |
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 34,747, top 27,461 without synthesis buffers | synth in `runs/01_trial_synthesis.rst` |
 | Static IR drop, hold-buffer area, DRC, LVS, flat timing | see the specification | not run (no clock tree, routing or power run yet) | |
 
-Bench figures are from `make sim` on commit 63090af. The placement runs used the RTL before the output
-reservation was removed in that commit (quad at commit a4b808f, top at 26ee9a2), so they will be rerun.
+Bench figures are from `signoff run --only bench` on commit 914bc98. The placement runs used one RTL snapshot taken before the round-robin
+fix and the removal of the output reservation (between commits a4b808f and 26ee9a2), so they will be
+rerun on the current RTL.
 Figures that rest on global or detailed placement (no clock tree, estimated wires) are estimates of the
 final timing. The quad's Liberty view used at the top is written from the placed quad and is also an
 estimate.
@@ -41,17 +42,19 @@ estimate.
 ## Open items
 
 - Clock tree, routing, fill, GDS and the whole `signoff run` at both levels are not run yet. The quad's
-  clock tree has been built once (setup -0.038 ns, hold +0.037 ns, run cts-1), outside sign-off.
-- Mutation scores are below their bars at both levels (listed in `signoff/pending`); the bench needs
-  directed tests for the surviving mutants.
+  clock tree has been built once (setup -0.038 ns, hold +0.037 ns, run cts-1), outside sign-off. The
+  top's first tree stopped in hold repair (cts-2), because its branches to the quads are not yet early
+  by the quads' insertion delay.
+- The bench's `limits` run fails on the RTL: a packet of one beat never chains, so the next packet to
+  the same output starts 5 cycles late. The run stays failing and is listed in `signoff/pending`.
+- Mutants cannot pass while `limits` fails. With the one-beat pairs left out of that check the quad
+  reaches 90% and 80% and the top 83% and 85%, one mutant short of the top's 85%.
 - The eight directed cases that the protocol models' counterexamples give are written in
   `model/README.rst` but are not yet bench runs.
 - The quad's utilization after placement repair is 56.6% against the 53% target (`signoff/pending`).
 - Scan stitching runs on the placed databases but is not yet a flow stage before the clock tree; the
   TAP's SCAN_INFO register still returns the plan's chain lengths (950 in the quads, 450 in the top),
   not the stitched 1,515 and 389.
-- Packets of one or two beats never chain, because the reader's first choice is one cycle late at the
-  packet end. Nothing is lost, but such packets see a gap before the next one.
 - The bench never overrides `ALLOC_ITERS`, so two and three iterations were run only with the default
   edited in a private copy.
 
