@@ -95,6 +95,10 @@ module xbar_q_port (
   logic [3:0]        first_dest;
   logic [3:0]        first_index;
   logic [3:0]        first_start_page;
+  logic              second_valid;
+  logic [3:0]        second_dest;
+  logic [3:0]        second_index;
+  logic [3:0]        second_start_page;
   logic              reader_idle;
 
   // SRAM
@@ -230,6 +234,10 @@ module xbar_q_port (
     .first_dest(first_dest),
     .first_index(first_index),
     .first_start_page(first_start_page),
+    .second_valid(second_valid),
+    .second_dest(second_dest),
+    .second_index(second_index),
+    .second_start_page(second_start_page),
     .urgent(al_urgent)
   );
 
@@ -260,6 +268,10 @@ module xbar_q_port (
     .first_dest(first_dest),
     .first_index(first_index),
     .first_start_page(first_start_page),
+    .second_valid(second_valid),
+    .second_dest(second_dest),
+    .second_index(second_index),
+    .second_start_page(second_start_page),
     .read_enable(read_enable),
     .read_addr(read_addr),
     .xb_in_valid(xb_in_valid),

@@ -24,6 +24,10 @@ module xbar_q_reader (
   input  logic [3:0]        first_dest,
   input  logic [3:0]        first_index,
   input  logic [3:0]        first_start_page,
+  input  logic              second_valid,
+  input  logic [3:0]        second_dest,
+  input  logic [3:0]        second_index,
+  input  logic [3:0]        second_start_page,
   output logic              read_enable,
   output logic [7:0]        read_addr,
   output logic              xb_in_valid,
@@ -78,7 +82,12 @@ module xbar_q_reader (
   logic        recall;
   logic        read_valid;
   logic        last_now;
+  logic        skip_first;
+  logic        chain_first;
+  logic        chain_second;
   logic        chain_ok;
+  logic [3:0]  chain_index;
+  logic [3:0]  chain_page;
   logic        chaining;
   logic        finishing;
   logic        grant_start;
@@ -162,8 +171,17 @@ module xbar_q_reader (
   // are final whenever that word was the last one.
   assign last_now = sending & read_valid & current_complete & (current_beats == index_q);
 
+  // Take the runner-up while the first choice still names the packet in flight
+  // The first choice trails the table by two registers, so at the end of a one-beat
+  // packet it still names that packet, and the runner-up is the next first choice.
+  assign skip_first = first_index == current_q;
+  assign chain_index = skip_first ? second_index : first_index;
+  assign chain_page = skip_first ? second_start_page : first_start_page;
+
   // Chain the next packet when it is the first choice for the same, uncontended output
-  assign chain_ok = first_valid & (first_dest == output_q) & ~contended[output_q] & (first_index != current_q) & eligible[first_index];
+  assign chain_first = first_valid & (first_dest == output_q) & eligible[first_index];
+  assign chain_second = second_valid & (second_dest == output_q) & eligible[second_index];
+  assign chain_ok = ~contended[output_q] & (skip_first ? chain_second : chain_first);
   assign finishing = last_now;
   assign chaining = finishing & chain_ok;
 
@@ -179,7 +197,7 @@ module xbar_q_reader (
 
   // Choose the read address
   assign start_now = grant_go | chaining;
-  assign start_page = grant_go ? winner_page : first_start_page;
+  assign start_page = grant_go ? winner_page : chain_page;
   assign crossing = (index_q[3:0] == 4'd0) & (index_q != 7'd0);
   assign continue_page = crossing ? linked_page : page_q;
   assign available = index_q < current_beats;
@@ -222,7 +240,7 @@ module xbar_q_reader (
         current_q <= winner_index;
         output_q <= grant_port;
       end else if (chaining) begin
-        current_q <= first_index;
+        current_q <= chain_index;
       end else if (finishing) begin
         mode_q <= MODE_IDLE;
       end else if (discard_start) begin
@@ -305,7 +323,7 @@ module xbar_q_reader (
     if (grant_go) begin
       start = winner;
     end else if (chaining) begin
-      start = 16'd1 << first_index;
+      start = 16'd1 << chain_index;
     end else if (discard_start) begin
       start = discard_pick;
     end else begin

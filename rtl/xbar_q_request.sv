@@ -18,11 +18,17 @@ module xbar_q_request
   output logic [3:0]        first_dest,
   output logic [3:0]        first_index,
   output logic [3:0]        first_start_page,
+  output logic              second_valid,
+  output logic [3:0]        second_dest,
+  output logic [3:0]        second_index,
+  output logic [3:0]        second_start_page,
   output logic              urgent
 );
 
+  logic [15:0][2:0]  rank;
   logic [15:0]       top_four;
   logic [15:0]       first;
+  logic [15:0]       second;
   logic [15:0][15:0] dest_onehot;
   logic [15:0]       request_all;
   logic [15:0]       request_first;
@@ -31,6 +37,10 @@ module xbar_q_request
   logic [3:0]        first_dest_d;
   logic [3:0]        first_index_d;
   logic [3:0]        first_page_d;
+  logic              second_valid_d;
+  logic [3:0]        second_dest_d;
+  logic [3:0]        second_index_d;
+  logic [3:0]        second_page_d;
   logic              first_changed;
   logic              granted_first;
   logic              granted_other;
@@ -67,27 +77,36 @@ module xbar_q_request
   // Rank each eligible descriptor by the eligible ones ahead of it
   always_comb begin
     for (int d = 0; d < 16; d++) begin
-      top_four[d] = eligible[d] & (count_to_four(eligible & ahead[d]) < 3'd4);
+      rank[d] = count_to_four(eligible & ahead[d]);
+      top_four[d] = eligible[d] & (rank[d] < 3'd4);
       first[d] = eligible[d] & ~|(eligible & ahead[d]);
+      second[d] = eligible[d] & (rank[d] == 3'd1);
     end
   end
 
-  // Collect the requested outputs and the first choice
+  // Collect the requested outputs, the first choice and the one behind it
   always_comb begin
     request_all = 16'd0;
     first_dest_d = 4'd0;
     first_index_d = 4'd0;
     first_page_d = 4'd0;
+    second_dest_d = 4'd0;
+    second_index_d = 4'd0;
+    second_page_d = 4'd0;
     for (int d = 0; d < 16; d++) begin
       dest_onehot[d] = 16'd1 << dest[d];
       request_all = request_all | ({16{top_four[d]}} & dest_onehot[d]);
       first_dest_d = first_dest_d | ({4{first[d]}} & dest[d]);
       first_index_d = first_index_d | ({4{first[d]}} & 4'(d));
       first_page_d = first_page_d | ({4{first[d]}} & first_page[d]);
+      second_dest_d = second_dest_d | ({4{second[d]}} & dest[d]);
+      second_index_d = second_index_d | ({4{second[d]}} & 4'(d));
+      second_page_d = second_page_d | ({4{second[d]}} & first_page[d]);
     end
   end
 
   assign first_valid_d = |eligible;
+  assign second_valid_d = |second;
   assign request_first = {16{first_valid_d}} & (16'd1 << first_dest_d);
 
   // Request only the first choice while it is urgent, and nothing while holding an output
@@ -123,6 +142,10 @@ module xbar_q_request
       first_dest <= 4'd0;
       first_index <= 4'd0;
       first_start_page <= 4'd0;
+      second_valid <= 1'b0;
+      second_dest <= 4'd0;
+      second_index <= 4'd0;
+      second_start_page <= 4'd0;
       pass_q <= 2'd0;
       urgent <= 1'b0;
     end else if (init) begin
@@ -131,6 +154,10 @@ module xbar_q_request
       first_dest <= 4'd0;
       first_index <= 4'd0;
       first_start_page <= 4'd0;
+      second_valid <= 1'b0;
+      second_dest <= 4'd0;
+      second_index <= 4'd0;
+      second_start_page <= 4'd0;
       pass_q <= 2'd0;
       urgent <= 1'b0;
     end else begin
@@ -139,6 +166,10 @@ module xbar_q_request
       first_dest <= first_dest_d;
       first_index <= first_index_d;
       first_start_page <= first_page_d;
+      second_valid <= second_valid_d;
+      second_dest <= second_dest_d;
+      second_index <= second_index_d;
+      second_start_page <= second_page_d;
       pass_q <= pass_d;
       urgent <= pass_d == 2'(PASS_LIMIT);
     end
