@@ -105,3 +105,4 @@ Records:
   the watched paths (allocator, SRAM read, spine).
 - ``06_top_clock_trial.rst``: the top's first clock tree, stopped on hold.
 - ``07_ci_flow.rst``: the checks of the CI flow and each seen to fail.
+- ``08_mutants_and_chaining.rst``: mutation scores and the one-beat chaining fault.

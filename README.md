@@ -28,11 +28,11 @@ routing, GDS and the whole `signoff run` are the next step. The bench passes on 
 | Scan shift through every chain | all pass | 20 of 20 on the stitched placed netlists (final netlists not yet built) | `make test-scan-shift-top` |
 | No control output unknown after reset (four-state) | none | none, on both synthesized netlists | `make ci-reset-x` |
 | BIST through the TAP on all 16 macros, planted fault reported | pass | pass on the RTL (final netlist not yet built) | bench run `tap_bist`, `make test-bist-fault` |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 83% and 85%, with the one-beat back-to-back check eased | `signoff run --only mutants` |
+| Mutants caught, all and control | 85% and 70% | quad 83% and 75%, top 87% and 80% (the top passes) | `signoff run --only mutants`, runs/08_mutants_and_chaining.rst |
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 34,747, top 27,461 without synthesis buffers | synth in `runs/01_trial_synthesis.rst` |
 | Static IR drop, hold-buffer area, DRC, LVS, flat timing | see the specification | not run (no clock tree, routing or power run yet) | |
 
-Bench figures are from `signoff run --only bench` on commit 914bc98. The placement runs used one RTL snapshot taken before the round-robin
+Bench and mutant figures are from `signoff run --only lock,design,bench,mutants` on commit 11d9390. The placement runs used one RTL snapshot taken before the round-robin
 fix and the removal of the output reservation (between commits a4b808f and 26ee9a2), so they will be
 rerun on the current RTL.
 Figures that rest on global or detailed placement (no clock tree, estimated wires) are estimates of the
@@ -45,10 +45,8 @@ estimate.
   clock tree has been built once (setup -0.038 ns, hold +0.037 ns, run cts-1), outside sign-off. The
   top's first tree stopped in hold repair (cts-2), because its branches to the quads are not yet early
   by the quads' insertion delay.
-- The bench's `limits` run fails on the RTL: a packet of one beat never chains, so the next packet to
-  the same output starts 5 cycles late. The run stays failing and is listed in `signoff/pending`.
-- Mutants cannot pass while `limits` fails. With the one-beat pairs left out of that check the quad
-  reaches 90% and 80% and the top 83% and 85%, one mutant short of the top's 85%.
+- The quad's mutation score is 25 of 30 (83%) against 85%; its survivors need better tests
+  (`signoff/pending`). The quad was placed before the last RTL fixes and will be placed again.
 - The eight directed cases that the protocol models' counterexamples give are written in
   `model/README.rst` but are not yet bench runs.
 - The quad's utilization after placement repair is 56.6% against the 53% target (`signoff/pending`).
