@@ -114,6 +114,7 @@ module lagan_xbar_tb;
   `include "xbar_tb_apb.svh"
   `include "xbar_tb_tap.svh"
   `include "xbar_tb_tests.svh"
+  `include "xbar_tb_cover.svh"
 
   // Read run options before any clock starts
   initial begin

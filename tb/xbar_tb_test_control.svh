@@ -520,6 +520,7 @@
       end
     end
     note("resets: resets around BIST starts done");
+    cover_test_mode_reset();
   endtask
 
   // Reset asserted in one pclk cycle of a counter write
@@ -722,6 +723,7 @@
     // Traffic works after BIST
     background_traffic(2, -1);
     settle(4000, "tap");
+    cover_tap_pauses();
   endtask
 
   task automatic check_scan_info(input logic [255:0] info);
