@@ -96,3 +96,14 @@ input_ns = [0.0, 9.0]
 [[timing.port]]
 name = "trst_n"
 input_ns = [0.0, 5.0]
+
+# Coverage: branches that no input reaches in simulation
+[[coverage.exclude]]
+module = "xbar_bist_ctrl"
+text = ["default: begin"]
+reason = "the sequencer's state register is reset to IDLE and only ever loaded with the six codes of state_t, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "xbar_q_bist_collar"
+text = ["end else if (check_valid_q && mismatch && !fail) begin"]
+reason = "a BIST read can mismatch only in a faulty macro, and the fault-free SRAM model that sign-off simulates never gives one (make test-bist-fault reaches this branch with planted faults)"

@@ -98,3 +98,9 @@ output_ns = [0.0, 6.0]
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Coverage: branches that no input reaches in simulation
+[[coverage.exclude]]
+module = "xbar_q_bist_collar"
+text = ["end else if (check_valid_q && mismatch && !fail) begin"]
+reason = "a BIST read can mismatch only in a faulty macro, and the fault-free SRAM model that sign-off simulates never gives one (make test-bist-fault reaches this branch with planted faults)"
