@@ -12,8 +12,8 @@ QUAD_SYNTH_NETLIST = $(QUAD_DIR)/synth/netlist.v
 ci: ci-unit ci-function-top ci-function-quad ci-flow ci-early-quad ci-early-top ci-floorplan-quad ci-reset-x
 	@echo "ci: $(words $^) passed, 0 failed"
 
-# Sign-off of function: lock, design, bench and mutants
-CI_FUNCTION ?= lock,design,bench,mutants
+# Sign-off of function: lock, design, bench, coverage and mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci-function-top:
 	signoff run signoff/lagan_xbar.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lagan_xbar.function
