@@ -17,4 +17,5 @@ help:
 	@echo "make sim         every bench run on the RTL"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make place       both levels through placement"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
+	@echo "make signoff-ITEM  one item of it alone (items in mk/signoff.mk, e.g. signoff-flat-timing)"

@@ -1,0 +1,102 @@
+# Sign-off of both levels and the project's own checks
+
+SIGNOFF_DIR := $(abspath $(BUILD))/signoff
+SIGNOFF_CHECKS := $(abspath $(BUILD))/checks
+FLAT_TIMING_JOBS ?= 2
+FLAT_TIMING_TIMEOUT ?= 1800
+BIST_NETLIST_TIMEOUT ?= 1800
+
+# Netlists: the flow's for simulation, sign-off's own with its parasitics for flat timing
+QUAD_FINAL = $(QUAD_DIR)/final.v
+TOP_FINAL = $(TOP_DIR)/final.v
+SIGNOFF_QUAD_NETLIST = $(SIGNOFF_DIR)/xbar_quad/layout/final.v
+SIGNOFF_TOP_NETLIST = $(SIGNOFF_DIR)/lagan_xbar/layout/final.v
+
+# Items of make signoff, each a target of its own
+SIGNOFF_ITEMS := signoff-quad signoff-top signoff-flat-timing signoff-scan-shift-quad signoff-scan-shift-top \
+  signoff-bist-netlist signoff-reset-x signoff-floorplan-quad signoff-floorplan-top signoff-hold-quad signoff-hold-top
+
+.PHONY: signoff signoff-layouts $(SIGNOFF_ITEMS) flat-timing-synth bist-netlist-synth
+
+# Build both levels to GDS, then run every item even after a failure and list the results
+signoff: signoff-layouts
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@rm -f $(SIGNOFF_CHECKS)/summary.txt
+	@for item in $(SIGNOFF_ITEMS); do \
+	  echo "signoff: $$item started"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$item; then result=PASS; else result=FAIL; fi; \
+	  echo "$$item $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_CHECKS)/summary.txt; \
+	done
+	@awk '{ printf "signoff: %-26s %s in %s s\n", $$1, $$2, $$3 }' $(SIGNOFF_CHECKS)/summary.txt
+	@failed=$$(grep -c " FAIL " $(SIGNOFF_CHECKS)/summary.txt); \
+	total=$$(wc -l < $(SIGNOFF_CHECKS)/summary.txt); \
+	echo "signoff: $$((total - failed)) passed, $$failed failed"; \
+	[ "$$total" -eq $(words $(SIGNOFF_ITEMS)) ] && [ "$$failed" -eq 0 ]
+
+signoff-layouts:
+	@$(MAKE) --no-print-directory flow-final-quad
+	@$(MAKE) --no-print-directory flow-final-top
+
+# Sign-off proper, the quad first because the top's levels check reads its run
+signoff-quad:
+	signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/lagan_xbar.toml -j $(SIGNOFF_JOBS)
+
+# Flat timing of both levels with sign-off's netlists and parasitics
+signoff-flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(SIGNOFF_TOP_NETLIST) --quad-netlist $(SIGNOFF_QUAD_NETLIST) \
+	  --top-spef $(SIGNOFF_DIR)/lagan_xbar/parasitics --quad-spef $(SIGNOFF_DIR)/xbar_quad/parasitics \
+	  --out $(SIGNOFF_CHECKS)/flat_timing --jobs $(FLAT_TIMING_JOBS) --timeout $(FLAT_TIMING_TIMEOUT)
+
+# Flat timing of the synthesized netlists without parasitics, for development only
+flat-timing-synth: $(TOP_DIR)/synth/netlist.v $(QUAD_DIR)/synth/netlist.v
+	python3 scripts/flat_timing.py --top-netlist $(TOP_DIR)/synth/netlist.v --quad-netlist $(QUAD_DIR)/synth/netlist.v \
+	  --no-spef --out $(SIGNOFF_CHECKS)/flat_timing_synth --jobs $(FLAT_TIMING_JOBS) --timeout $(FLAT_TIMING_TIMEOUT)
+
+# Scan shift through every chain of the final netlists, with the chain reports of the flow's stitching.
+# The shift targets name a stitched database as a prerequisite, which the flow does not write under
+# that name. make -o keeps them from stitching again, and links give them the flow's reports.
+signoff-scan-shift-quad:
+	@mkdir -p $(SIGNOFF_CHECKS)/dft/xbar_quad
+	@ln -sf $(QUAD_DIR)/scan.rpt $(SIGNOFF_CHECKS)/dft/xbar_quad/scan.rpt
+	@$(MAKE) --no-print-directory test-scan-shift-quad DFT_BUILD=$(SIGNOFF_CHECKS)/dft \
+	  SCAN_SHIFT_QUAD_NETLIST=$(QUAD_FINAL) -o $(SIGNOFF_CHECKS)/dft/xbar_quad/scan.odb
+
+signoff-scan-shift-top:
+	@mkdir -p $(SIGNOFF_CHECKS)/dft/xbar_quad $(SIGNOFF_CHECKS)/dft/lagan_xbar
+	@ln -sf $(QUAD_DIR)/scan.rpt $(SIGNOFF_CHECKS)/dft/xbar_quad/scan.rpt
+	@ln -sf $(TOP_DIR)/scan.rpt $(SIGNOFF_CHECKS)/dft/lagan_xbar/scan.rpt
+	@$(MAKE) --no-print-directory test-scan-shift-top DFT_BUILD=$(SIGNOFF_CHECKS)/dft \
+	  SCAN_SHIFT_QUAD_NETLIST=$(QUAD_FINAL) SCAN_SHIFT_TOP_NETLIST=$(TOP_FINAL) \
+	  -o $(SIGNOFF_CHECKS)/dft/xbar_quad/scan.odb -o $(SIGNOFF_CHECKS)/dft/lagan_xbar/scan.odb
+
+# BIST through the TAP on the final netlists, fault-free and with planted faults
+signoff-bist-netlist:
+	python3 tests/bist_netlist/run.py --netlist $(TOP_FINAL) --netlist $(QUAD_FINAL) \
+	  --build $(SIGNOFF_CHECKS)/bist_netlist --timeout $(BIST_NETLIST_TIMEOUT)
+
+bist-netlist-synth: $(TOP_DIR)/synth/netlist.v $(QUAD_DIR)/synth/netlist.v
+	python3 tests/bist_netlist/run.py --netlist $(TOP_DIR)/synth/netlist.v --netlist $(QUAD_DIR)/synth/netlist.v \
+	  --build $(SIGNOFF_CHECKS)/bist_netlist_synth --timeout $(BIST_NETLIST_TIMEOUT)
+
+# Four-state reset check on the final netlists
+signoff-reset-x:
+	@$(MAKE) --no-print-directory test-reset-x-netlist NETLIST="$(TOP_FINAL) $(QUAD_FINAL)"
+
+# Floorplan, scan and hold buffer area of both final databases
+signoff-floorplan-quad:
+	openroad -python -exit -threads 1 scripts/check_floorplan.py -- --level xbar_quad --odb $(QUAD_DIR)/final.odb \
+	  --config flow/xbar_quad/setup.tcl
+
+signoff-floorplan-top:
+	openroad -python -exit -threads 1 scripts/check_floorplan.py -- --level lagan_xbar --odb $(TOP_DIR)/final.odb \
+	  --config flow/lagan_xbar/setup.tcl
+
+signoff-hold-quad:
+	openroad -python -exit -threads 1 scripts/check_hold_area.py -- --odb $(QUAD_DIR)/final.odb
+
+signoff-hold-top:
+	openroad -python -exit -threads 1 scripts/check_hold_area.py -- --odb $(TOP_DIR)/final.odb
