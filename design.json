@@ -96,7 +96,8 @@
       "+test=resets",
       "+test=apb",
       "+test=tap_bist",
-      "+test=bist_traffic"
+      "+test=bist_traffic",
+      "+test=model_cases"
     ]
   },
   "flow": {

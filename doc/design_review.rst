@@ -22,7 +22,7 @@ runs by the check that covers them.
        never matched and nobody contends for its output.
      - serious
      - Chain only when the next packet is the input's first choice.
-     - ``+test=contention``
+     - ``+test=contention``, ``+test=model_cases``
    * - DR-2
      - An output is disabled while inputs hold packets for it. Nothing frees
        their pages, and those inputs stop taking traffic for every port.
@@ -125,7 +125,7 @@ runs by the check that covers them.
      - serious
      - After two pass-overs the input asks only for its first choice, which
        then counts as contention even while the input is busy.
-     - ``+test=contention``
+     - ``+test=contention``, ``+test=model_cases``
    * - DR-17
      - An output is disabled while its ``tx`` carries a packet. The packet is
        cut without ``tx_last``, and a re-enable or width write during the drain

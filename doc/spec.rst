@@ -705,5 +705,5 @@ in this specification and the RTL.
   allocation's first iteration.
 
 Each counterexample is written as a directed bench case in the models' notes.
-The testbench runs ``contention`` and ``random`` cover round robin and order,
-but the eight directed cases are not yet in the testbench.
+The testbench run ``model_cases`` holds the eight cases, and the runs
+``contention`` and ``random`` also cover round robin and order.

@@ -6,7 +6,7 @@ SIM_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_TB := $(wildcard tb/*.sv tb/*.svh)
-SIM_RUNS := workload latency random random2 contention limits disable resets apb tap_bist bist_traffic
+SIM_RUNS := workload latency random random2 contention limits disable resets apb tap_bist bist_traffic model_cases
 SIM_ARGS_random := +test=random +seed=1
 SIM_ARGS_random2 := +test=random +seed=2
 SIM_PERIOD_NS := 8

@@ -100,6 +100,7 @@
   `include "xbar_tb_test_buffer.svh"
   `include "xbar_tb_test_traffic.svh"
   `include "xbar_tb_test_control.svh"
+  `include "xbar_tb_test_model.svh"
 
   // Each test in its own process keeps the generated code of each small
   task automatic end_test();
@@ -191,6 +192,14 @@
 
   initial begin
     #0.01;
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      end_test();
+    end
+  end
+
+  initial begin
+    #0.01;
     if (test_name == "bist_fault") begin
       test_bist_fault();
       end_test();
@@ -199,7 +208,7 @@
 
   initial begin
     #0.01;
-    if (!(test_name inside {"workload", "latency", "random", "contention", "limits", "disable", "resets", "apb", "tap_bist", "bist_traffic", "bist_fault"})) begin
+    if (!(test_name inside {"workload", "latency", "random", "contention", "limits", "disable", "resets", "apb", "tap_bist", "bist_traffic", "model_cases", "bist_fault"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
