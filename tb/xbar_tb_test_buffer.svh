@@ -255,6 +255,44 @@
     end
   endtask
 
+  // Store twelve one-beat packets of one priority for a busy output, then release them
+  // They must leave in their order and back to back, which needs the age order of every pair of descriptors
+  // in use, and each descriptor to leave the first choice as soon as it starts. Two more packets are sent
+  // behind them, so that the last stored one is followed by two one-beat packets as well.
+  task automatic probe_age(input int inputs [$], input int outputs [$]);
+    int stored [PORTS][$];
+    int late [PORTS][$];
+    int all_stored [$];
+    hold_outputs(outputs);
+    set_pages_exact(inputs, 1'b1);
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 12; n++) begin
+        stored[k].push_back(new_packet(inputs[k], outputs[k], 3, 1));
+      end
+      late[k].push_back(new_packet(inputs[k], outputs[k], 3, 1));
+      late[k].push_back(new_packet(inputs[k], outputs[k], 3, 1));
+      all_stored = {all_stored, stored[k]};
+    end
+    wait_state(all_stored, PACKET_ACCEPTED, 600, "buffer age");
+
+    // Refuse the thirteenth head, with 4 free pages
+    wait_cycles(60);
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      check(packet_state[late[k][0]] == PACKET_NEW,
+            $sformatf("buffer: rx%0d took a thirteenth head with 12 of 16 pages in use", inputs[k]));
+    end
+    set_pages_exact(inputs, 1'b0);
+    release_outputs(outputs);
+    drain(3000, "buffer age");
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      check_back_to_back({stored[k], late[k]}, "buffer age");
+    end
+  endtask
+
   // Free and reuse descriptors while older ones wait, with a higher priority on reuse
   task automatic probe_reuse(input int inputs [$], input int outputs [$]);
     int older [PORTS];
@@ -374,6 +412,7 @@
       probe_discards(inputs, outputs, round == 1);
       probe_maximum(inputs, outputs);
       probe_fill(inputs, outputs);
+      probe_age(inputs, outputs);
       probe_reuse(inputs, outputs);
       probe_top_four(inputs, outputs);
       note($sformatf("limits: buffer probes of rx%0d to rx%0d done", inputs[0], inputs[7]));
