@@ -18,20 +18,25 @@ SIGNOFF_ITEMS := signoff-quad signoff-top signoff-flat-timing signoff-scan-shift
 
 .PHONY: signoff signoff-layouts $(SIGNOFF_ITEMS) flat-timing-synth bist-netlist-synth
 
-# Build both levels to GDS, then run every item even after a failure and list the results
+# Build both levels to GDS, then run every item even after a failure and list the results.
+# A sign-off verdict of OPEN exits with 0, so it is read from the item's log.
 signoff: signoff-layouts
-	@mkdir -p $(SIGNOFF_CHECKS)
+	@mkdir -p $(SIGNOFF_CHECKS)/logs
 	@rm -f $(SIGNOFF_CHECKS)/summary.txt
 	@for item in $(SIGNOFF_ITEMS); do \
 	  echo "signoff: $$item started"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$item; then result=PASS; else result=FAIL; fi; \
+	  $(MAKE) --no-print-directory $$item 2>&1 | tee $(SIGNOFF_CHECKS)/logs/$$item.log; \
+	  if [ $${PIPESTATUS[0]} -ne 0 ]; then result=FAIL; \
+	  elif grep -q "^SIGNOFF OPEN" $(SIGNOFF_CHECKS)/logs/$$item.log; then result=OPEN; \
+	  else result=PASS; fi; \
 	  echo "$$item $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_CHECKS)/summary.txt; \
 	done
 	@awk '{ printf "signoff: %-26s %s in %s s\n", $$1, $$2, $$3 }' $(SIGNOFF_CHECKS)/summary.txt
 	@failed=$$(grep -c " FAIL " $(SIGNOFF_CHECKS)/summary.txt); \
+	open=$$(grep -c " OPEN " $(SIGNOFF_CHECKS)/summary.txt); \
 	total=$$(wc -l < $(SIGNOFF_CHECKS)/summary.txt); \
-	echo "signoff: $$((total - failed)) passed, $$failed failed"; \
+	echo "signoff: $$((total - failed - open)) passed, $$open open, $$failed failed"; \
 	[ "$$total" -eq $(words $(SIGNOFF_ITEMS)) ] && [ "$$failed" -eq 0 ]
 
 signoff-layouts:
@@ -52,7 +57,7 @@ signoff-flat-timing:
 	  --out $(SIGNOFF_CHECKS)/flat_timing --jobs $(FLAT_TIMING_JOBS) --timeout $(FLAT_TIMING_TIMEOUT)
 
 # Flat timing of the synthesized netlists without parasitics, for development only
-flat-timing-synth: $(TOP_DIR)/synth/netlist.v $(QUAD_DIR)/synth/netlist.v
+flat-timing-synth:
 	python3 scripts/flat_timing.py --top-netlist $(TOP_DIR)/synth/netlist.v --quad-netlist $(QUAD_DIR)/synth/netlist.v \
 	  --no-spef --out $(SIGNOFF_CHECKS)/flat_timing_synth --jobs $(FLAT_TIMING_JOBS) --timeout $(FLAT_TIMING_TIMEOUT)
 
@@ -78,7 +83,7 @@ signoff-bist-netlist:
 	python3 tests/bist_netlist/run.py --netlist $(TOP_FINAL) --netlist $(QUAD_FINAL) \
 	  --build $(SIGNOFF_CHECKS)/bist_netlist --timeout $(BIST_NETLIST_TIMEOUT)
 
-bist-netlist-synth: $(TOP_DIR)/synth/netlist.v $(QUAD_DIR)/synth/netlist.v
+bist-netlist-synth:
 	python3 tests/bist_netlist/run.py --netlist $(TOP_DIR)/synth/netlist.v --netlist $(QUAD_DIR)/synth/netlist.v \
 	  --build $(SIGNOFF_CHECKS)/bist_netlist_synth --timeout $(BIST_NETLIST_TIMEOUT)
 

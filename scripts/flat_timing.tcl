@@ -99,10 +99,35 @@ if {!$no_spef} {
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     stop "no annotation count in $out/annotation.txt"
   }
-  if {$unannotated > 0} {
-    stop "$unannotated drivers without parasitics (list in $out/annotation.txt)"
+
+  # Count the unannotated drivers that load something, and those with some loads left out
+  # The tree's dummy loads (clkload) drive nothing and have no net to annotate.
+  set loaded {}
+  set partial {}
+  set section full
+  foreach line [split $text \n] {
+    if {[string match "Found * partially unannotated drivers." $line]} {
+      set section partial
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    if {$section eq "partial"} {
+      lappend partial $name
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > [llength $pin]} {
+      lappend loaded $name
+    }
   }
-  say "parasitics on every driver after [expr {[clock seconds] - $start}] s"
+  if {[llength $loaded] || [llength $partial]} {
+    stop "[llength $loaded] loaded drivers without parasitics (e.g. [lrange $loaded 0 1]) and [llength $partial]\
+      with some loads left out (e.g. [lrange $partial 0 1]), list in $out/annotation.txt"
+  }
+  say "parasitics on every loaded driver ($unannotated drive nothing) after [expr {[clock seconds] - $start}] s"
 }
 
 # Find unconstrained endpoints
