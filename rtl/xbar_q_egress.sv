@@ -152,13 +152,16 @@ module xbar_q_egress
   end
 
   // Store words behind gated clocks
+  // Each input word is written at write_q even when it bypasses an empty FIFO, where write_q does
+  // not advance and the entry stays free. The gate enable then leaves out tx_ready, whose path to the
+  // early clock of the gate was the quad's worst.
   for (genvar k = 0; k < DEPTH; k++) begin : g_word
     logic word_clk;
     logic [32:0] entry_q;
 
     xbar_clock_gate u_gate (
       .clk(clk),
-      .enable(push & (write_q == 4'(k))),
+      .enable(in_valid_q & (write_q == 4'(k))),
       .scan_en(scan_en),
       .gated_clk(word_clk)
     );
