@@ -16,11 +16,19 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 
 # Read the quad with its clock tree, so that the model carries the quad's insertion delay
-read_db $stage_dir/6_cts.odb
+set source $::env(FLOW_ABSTRACT_SOURCE)
+read_db $stage_dir/$source.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints func
-estimate_parasitics -placement
+stage_parasitics $source
+
+# Record the mean clock arrival at the quad's registers, for the top's early branches
+set insertion [mean_clock_arrival clk]
+set fh [open $views/xbar_quad_insertion_$corner.txt w]
+puts $fh [format "%.4f" $insertion]
+close $fh
+log "mean clock arrival at the quad's registers [format %.3f $insertion] ns ($corner corner, $source)"
 
 # Take the drivers off the inputs, or every arc would count the clock port's driver
 set_drive 0 [all_inputs]
@@ -32,8 +40,12 @@ set fh [open $model.tmp]
 set text [read $fh]
 close $fh
 set fh [open $model w]
-puts $fh "/* Estimate: timing model of the placed xbar_quad ($corner corner) with its clock tree and */"
-puts $fh "/* placement parasitics. It is replaced by the routed quad's model. */"
+if {$source eq "final"} {
+  puts $fh "/* Timing model of the routed xbar_quad ($corner corner) with extracted parasitics */"
+} else {
+  puts $fh "/* Estimate: timing model of xbar_quad ($corner corner) from stage $source, with estimated */"
+  puts $fh "/* wire parasitics. It is replaced by the routed quad's model. */"
+}
 puts -nonewline $fh $text
 close $fh
 file delete $model.tmp

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_REPO)/flow/procs.tcl
 source [block_file setup.tcl]
-load_stage 5_place
+load_stage 5_scan
 read_constraints flow
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells

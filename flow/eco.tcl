@@ -1,21 +1,36 @@
-# ECO stage on a routed database
+# ECO stage on the routed database
 
 source $::env(FLOW_REPO)/flow/procs.tcl
 source [block_file setup.tcl]
-set source_stage $::env(FLOW_ECO_SOURCE)
-load_stage $source_stage
-read_constraints $::env(FLOW_ECO_MODE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_ECO_SPEF_DIR)/$corner.spef
-}
+load_stage 8_route
+set ::clock_tree_built 1
+read_constraints flow
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# Open the routing, edit, and route what moved
+# Time the routed wires as extracted
+stage_parasitics 8_route
+log [format "before the ECO: setup WNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+
+# Note each net's pins, so that only nets whose pins change or move lose their wires
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set pins [$net getName] [lsort $points]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# Open the routing and lock every placed cell, so that only new and resized cells move
 remove_fillers
 global_route -start_incremental
-
-# Lock every placed cell, so that only new and resized cells move
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -23,14 +38,38 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+
+# Edit
 source [block_file eco.tcl]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Drop the wires of every net whose pins changed, then route them
+set after [net_pins]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+log "$rerouted nets changed by the ECO"
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/eco_drc.rpt
+detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $stage_dir/eco_antenna.rpt]
+log "ECO route violations [congestion_markers $stage_dir/eco_drc.rpt], antenna violations $antennas"
+
+# Fill again and check
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+check_placement -verbose
 check_supplies
+stage_parasitics 8_route
+log [format "after the ECO: setup WNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 save_stage 9_eco

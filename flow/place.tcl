@@ -27,6 +27,11 @@ if {$step eq "global"} {
   share_tie_cells sg13g2_tielo L_LO 8
   global_connect
 
+  # Buffer a partition's inputs, so that the level above sees one small load at each pin
+  if {$buffer_block_ports} {
+    buffer_ports -inputs
+  }
+
   # Repair slew, capacitance and fanout, then legalize
   estimate_parasitics -placement
   repair_design

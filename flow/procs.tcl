@@ -288,3 +288,42 @@ proc share_tie_cells {master_name port_name fanout} {
   }
   log "$created $master_name cells, at most $fanout loads each"
 }
+
+# Markers in a router's report, which the router writes only when it has some
+proc congestion_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set fh [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
+# Put an antenna diode on a net, beside the given point, for legalization to settle
+proc add_diode {net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set name "edge_diode_[incr ::edge_diodes]"
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+# Wire parasitics of a stage: placement estimates, global routes, or extraction of the routed wires
+proc stage_parasitics {stage} {
+  global platform
+  set number [scan $stage %d]
+  if {$stage eq "final" || $number >= 8} {
+    if {![info exists ::process_corner]} {
+      define_process_corner -ext_model_index 0 X
+      set ::process_corner X
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  } elseif {$number == 7} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}

@@ -13,7 +13,7 @@ if {[scan $stage %d] >= 6} {
 }
 read_constraints $mode
 check_constraints $mode
-estimate_parasitics -placement
+stage_parasitics $stage
 
 # Summarize
 set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]

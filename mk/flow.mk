@@ -3,25 +3,28 @@
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_REPO)/build/flow
 FLOW_RTL_DIR ?= $(FLOW_REPO)/rtl
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
+THREADS_xbar_quad ?= $(FLOW_THREADS)
+THREADS_lagan_xbar ?= $(FLOW_THREADS)
 FLOW_MODES := func shift capture bist
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
 QUAD_DIR := $(FLOW_BUILD)/xbar_quad
 TOP_DIR := $(FLOW_BUILD)/lagan_xbar
-QUAD_RTL = $(FLOW_RTL_DIR)/xbar_pkg.sv $(filter-out $(FLOW_RTL_DIR)/xbar_pkg.sv $(FLOW_RTL_DIR)/lagan_xbar.sv,$(wildcard $(FLOW_RTL_DIR)/*.sv))
+QUAD_RTL := $(addprefix $(FLOW_REPO)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_REPO)/designs/xbar_quad.json'))['files']))"))
 TOP_RTL = $(FLOW_RTL_DIR)/xbar_pkg.sv $(filter-out $(FLOW_RTL_DIR)/xbar_pkg.sv,$(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_TOOLS := flow/procs.tcl
 FLOW_RUN = cd $(FLOW_REPO) && FLOW_REPO=$(FLOW_REPO) FLOW_THREADS=$(FLOW_THREADS) FLOW_QUAD_DIR=$(QUAD_DIR)
 
-.PHONY: flow place flow-quad flow-top flow-pictures ci-flow flow-force
+.PHONY: flow place flow-quad flow-top flow-pictures ci-flow flow-force flow-final-quad flow-final-top flow-cts-quad \
+  flow-groute-quad
 
 # Rewrite a stage's digest of its inputs only when their content changes, so that a stage reruns
 # on new content but not on the new dates of a fresh checkout
 define digest
 	@mkdir -p $(dir $@)
-	@{ echo "threads $(FLOW_THREADS) $(2)"; $(OPENROAD) -version; $(YOSYS) -V; \
+	@{ echo "threads $(3) $(2)"; $(OPENROAD) -version; $(YOSYS) -V; \
 	  cd $(FLOW_REPO) && sha256sum $(patsubst $(FLOW_REPO)/%,%,$(1)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
@@ -32,16 +35,17 @@ define report
 $(2)/reports/$(3)_$(4).txt: $(2)/$(3).odb $(2)/timing.digest
 	@mkdir -p $(2)/reports
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_TIMING_STAGE=$(3) FLOW_MODE=$(4) $(OPENROAD) \
-	  -threads $(FLOW_THREADS) -exit flow/timing.tcl > $(2)/reports/$(3)_$(4).log 2>&1 \
+	  -threads $(THREADS_$(1)) -exit flow/timing.tcl > $(2)/reports/$(3)_$(4).log 2>&1 \
 	  || { tail -20 $(2)/reports/$(3)_$(4).log; exit 1; }
 	@grep "^flow:.*WNS" $(2)/reports/$(3)_$(4).log
 endef
 
 # Stages of one level: synthesis, floorplan, power grid, global and detailed placement, timing
-# $(1) design, $(2) build folder, $(3) RTL files, $(4) black boxes, $(5) extra inputs of the floorplan
+# $(1) design, $(2) build folder, $(3) RTL files, $(4) black boxes, $(5) extra inputs of the floorplan,
+# $(6) scan port bits, $(7) block timing views for stitching, $(8) block abstracts and layouts
 define level
 $(2)/synth.digest: flow-force
-	$$(call digest,$(3) $(FLOW_REPO)/flow/synth.tcl,$(4))
+	$$(call digest,$(3) $(FLOW_REPO)/flow/synth.tcl,$(4),any)
 $(2)/synth/netlist.v: $(2)/synth.digest
 	@echo "flow: $(1) synthesis"
 	@mkdir -p $(2)/synth
@@ -51,58 +55,123 @@ $(2)/synth/netlist.v: $(2)/synth.digest
 
 $(2)/floorplan.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/floorplan.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
-	  $(FLOW_REPO)/flow/$(1)/floorplan.tcl $(FLOW_REPO)/constraints/$(1).sdc)
+	  $(FLOW_REPO)/flow/$(1)/floorplan.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
 $(2)/2_floorplan.odb: $(2)/synth/netlist.v $(2)/floorplan.digest $(5)
 	@echo "flow: $(1) floorplan"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) -exit flow/floorplan.tcl \
 	  > $(2)/floorplan.log 2>&1 || { tail -20 $(2)/floorplan.log; exit 1; }
 
 $(2)/power.digest: flow-force
-	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/power.tcl $(FLOW_REPO)/flow/$(1)/power.tcl)
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/power.tcl $(FLOW_REPO)/flow/$(1)/power.tcl,,$(THREADS_$(1)))
 $(2)/3_power.odb: $(2)/2_floorplan.odb $(2)/power.digest
 	@echo "flow: $(1) power grid"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/power.tcl \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) -exit flow/power.tcl \
 	  > $(2)/power.log 2>&1 || { tail -20 $(2)/power.log; exit 1; }
 
 $(2)/place.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/place.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
-	  $(FLOW_REPO)/constraints/$(1).sdc)
+	  $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
 $(2)/4_global.odb: $(2)/3_power.odb $(2)/place.digest
 	@echo "flow: $(1) global placement"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=global $(OPENROAD) -threads $(FLOW_THREADS) \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=global $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/place.tcl > $(2)/global.log 2>&1 || { tail -20 $(2)/global.log; exit 1; }
 $(2)/5_place.odb: $(2)/4_global.odb
 	@echo "flow: $(1) detailed placement and repair"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=detail $(OPENROAD) -threads $(FLOW_THREADS) \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=detail $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/place.tcl > $(2)/detail.log 2>&1 || { tail -20 $(2)/detail.log; exit 1; }
+
+$(2)/scan.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/flow/dft/stitch.py $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/5_scan.odb: $(2)/5_place.odb $(2)/scan.digest
+	@echo "flow: $(1) scan chains"
+	@cd $(FLOW_REPO) && $(OPENROAD) -threads $(THREADS_$(1)) -python -exit flow/dft/stitch.py --design $(1) \
+	  --input $$< --output $$@.tmp --report $(2)/scan.rpt --order $(2)/scan_order.txt --bits $(6) \
+	  --sdc constraints/$(1).sdc $(7) > $(2)/scan.log 2>&1 || { tail -20 $(2)/scan.log; exit 1; }
+	@mv $$@.tmp $$@
+	@grep "^dft:" $(2)/scan.log | tail -4
 
 $(2)/clock.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/cts.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
-	  $(FLOW_REPO)/flow/$(1)/clock.tcl $(FLOW_REPO)/constraints/$(1).sdc)
-$(2)/6_cts.odb: $(2)/5_place.odb $(2)/clock.digest
+	  $(FLOW_REPO)/flow/$(1)/clock.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/6_cts.odb: $(2)/5_scan.odb $(2)/clock.digest
 	@echo "flow: $(1) clock tree"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/cts.tcl \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) -exit flow/cts.tcl \
 	  > $(2)/cts.log 2>&1 || { tail -20 $(2)/cts.log; exit 1; }
+
+$(2)/route.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/route.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
+	  $(FLOW_REPO)/flow/$(1)/antenna.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/7_groute.odb: $(2)/6_cts.odb $(2)/route.digest
+	@echo "flow: $(1) global route"
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=global $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/route.tcl > $(2)/groute.log 2>&1 || { tail -20 $(2)/groute.log; exit 1; }
+	@grep "^flow:" $(2)/groute.log | tail -3
+$(2)/8_route.odb: $(2)/7_groute.odb
+	@echo "flow: $(1) detailed route"
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_STEP=detail $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/route.tcl > $(2)/droute.log 2>&1 || { tail -20 $(2)/droute.log; exit 1; }
+	@grep "^flow:" $(2)/droute.log | tail -3
+
+# Repair the last violations on the routed database
+$(2)/eco.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/$(1)/eco.tcl \
+	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/9_eco.odb: $(2)/8_route.odb $(2)/eco.digest
+	@echo "flow: $(1) ECO"
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
+	@grep "^flow:" $(2)/eco.log | tail -4
+
+# Final database, netlists and DEF from the ECO stage
+$(2)/final.odb: $(2)/9_eco.odb $(FLOW_REPO)/flow/final.tcl
+	@echo "flow: $(1) final database"
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_FINAL_SOURCE=9_eco $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/final.tcl > $(2)/final.log 2>&1 || { tail -20 $(2)/final.log; exit 1; }
+
+# Stream the GDS from the final DEF with the cells' and macros' own layouts
+$(2)/final.gds: $(2)/final.odb $(8)
+	@echo "flow: $(1) GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(2)/klayout.lyt --reference-dir $(2) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --lef-files $(FLOW_GDS_LEFS) $(filter %.lef,$(8)) > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(FLOW_GDS_FILES) $(filter %.gds,$(8))" -rd seal_file="" -rd out_file=$(2)/final.tmp.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	@mv $(2)/final.tmp.gds $$@
+	@echo "flow: wrote $$@"
 
 $(2)/timing.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/timing.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
-	  $(FLOW_REPO)/constraints/$(1).sdc)
-$(foreach stage,4_global 5_place 6_cts,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
+	  $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(foreach stage,4_global 5_place 6_cts 7_groute 8_route 9_eco,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
 endef
 
-$(eval $(call level,xbar_quad,$(QUAD_DIR),$(QUAD_RTL),,))
-$(eval $(call level,lagan_xbar,$(TOP_DIR),$(TOP_RTL),xbar_quad,$(QUAD_DIR)/views/xbar_quad.lef))
+# Cells' layouts and abstracts for streaming
+FLOW_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+FLOW_GDS_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+FLOW_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# Quad views for the top: abstract LEF and Liberty from the quad with its tree, one corner a session
+QUAD_STITCH_LIBS := --liberty slow:$(QUAD_DIR)/views/xbar_quad_slow.lib --liberty fast:$(QUAD_DIR)/views/xbar_quad_fast.lib
+
+$(eval $(call level,xbar_quad,$(QUAD_DIR),$(QUAD_RTL),,,0:3,,))
+$(eval $(call level,lagan_xbar,$(TOP_DIR),$(TOP_RTL),xbar_quad,$(QUAD_DIR)/views/xbar_quad.lef,16:19,$(QUAD_STITCH_LIBS),$(QUAD_DIR)/views/xbar_quad.lef $(QUAD_DIR)/final.gds))
+
+# Quad views for the top: abstract LEF and Liberty, one corner a session
+# FLOW_ABSTRACT_SOURCE=6_cts gives early estimated views from the quad with its tree.
+FLOW_ABSTRACT_SOURCE ?= final
 $(QUAD_DIR)/abstract.digest: flow-force
-	$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/abstract.tcl)
-$(QUAD_DIR)/views/xbar_quad.lef: $(QUAD_DIR)/6_cts.odb $(QUAD_DIR)/abstract.digest
-	@echo "flow: xbar_quad abstract"
+	$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/abstract.tcl,$(FLOW_ABSTRACT_SOURCE),$(THREADS_xbar_quad))
+$(QUAD_DIR)/views/xbar_quad.lef: $(QUAD_DIR)/$(FLOW_ABSTRACT_SOURCE).odb $(QUAD_DIR)/abstract.digest
+	@echo "flow: xbar_quad abstract from $(FLOW_ABSTRACT_SOURCE)"
 	@mkdir -p $(QUAD_DIR)/views
 	@for corner in slow typ fast; do \
-	  $(FLOW_RUN) FLOW_DESIGN=xbar_quad FLOW_DIR=$(QUAD_DIR) FLOW_CORNER=$$corner $(OPENROAD) \
-	    -threads $(FLOW_THREADS) -exit flow/abstract.tcl > $(QUAD_DIR)/views/$$corner.log 2>&1 \
+	  $(FLOW_RUN) FLOW_DESIGN=xbar_quad FLOW_DIR=$(QUAD_DIR) FLOW_CORNER=$$corner FLOW_ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
+	    $(OPENROAD) -threads $(THREADS_xbar_quad) -exit flow/abstract.tcl > $(QUAD_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(QUAD_DIR)/views/$$corner.log; exit 1; }; done
+	@grep -h "^flow: mean" $(QUAD_DIR)/views/*.log
 
 # Layout pictures of the placed levels
 FLOW_PICTURES := $(FLOW_REPO)/runs/xbar_quad_placed.png $(FLOW_REPO)/runs/lagan_xbar_placed.png
@@ -115,6 +184,10 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 	@$(PYTHON_EXE) $(FLOW_REPO)/flow/picture.py $(FLOW_BUILD)/$*/5_place.def $@ $(FLOW_LEFS)
 
 # Levels
+flow-final-quad: $(QUAD_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/9_eco_$(mode).txt)
+flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/9_eco_$(mode).txt)
+flow-cts-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/6_cts_$(mode).txt)
+flow-groute-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/7_groute_$(mode).txt)
 flow-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/5_place_$(mode).txt)
 flow-top: $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/5_place_$(mode).txt)
 flow: flow-quad flow-top

@@ -1,10 +1,115 @@
 # Top clock tree
 
-# Build the clk trunk up the spine from the south-edge pin, with the pclk and tck trees
-# Each quad's clock pin is a macro sink whose Liberty carries the quad's own insertion delay, so
-# the builder takes the quad branch early by that delay and quad and top registers see the same
-# latency. Liberty's fanout limit of 8 binds the tree too.
+# Hold the quads' clock pins back from the tree builder
+set block [ord::get_db_block]
+set quad_master_db [[ord::get_db] findMaster $quad_master]
+set clock_port_net [[$block findBTerm clk] getNet]
+set quad_clock_pins {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm getInst] ne "NULL" && [[$iterm getInst] getMaster] eq $quad_master_db} {
+    lappend quad_clock_pins $iterm
+  }
+}
+if {[llength $quad_clock_pins] != 4} {
+  error "expected 4 quad clock pins on clk, found [llength $quad_clock_pins]"
+}
+foreach iterm $quad_clock_pins {
+  $iterm disconnect
+}
+
+# Build the clk, pclk and tck register trees from the south-edge pins
+# Liberty's fanout limit of 8 binds the tree too, so each leaf buffer drives at most eight sinks.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 1 -distance_between_buffers 150 -apply_ndr none
+  -distance_between_buffers 150 -apply_ndr none
 repair_clock_nets
+
+# Build the quads' own branch: up the spine to the middle, out to each spine edge, then to each pin
+# The branch is a plain buffer H, so that its four ends see the same wire and stages.
+set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc clock_buffer {name input x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $::clock_master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+set port_box [[$block findBTerm clk] getBBox]
+set middle_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set pin_points {}
+foreach iterm $quad_clock_pins {
+  set box [$iterm getBBox]
+  lappend pin_points [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set middle_y 0.0
+foreach point $pin_points {
+  set middle_y [expr {$middle_y + [lindex $point 2] / 4}]
+}
+set net [clock_buffer quad_clock_root $clock_port_net $middle_x 50.0]
+set net [clock_buffer quad_clock_spine $net $middle_x [expr {$middle_y / 2}]]
+set net [clock_buffer quad_clock_middle $net $middle_x $middle_y]
+set side_nets {}
+foreach side {west east} {
+  set side_x [expr {$side eq "west" ? $middle_x - 200.0 : $middle_x + 200.0}]
+  dict set side_nets $side [clock_buffer quad_clock_$side $net $side_x $middle_y]
+}
+foreach point $pin_points {
+  lassign $point iterm x y
+  set side [expr {$x < $middle_x ? "west" : "east"}]
+  set name [[$iterm getInst] getName]
+  set leaf [clock_buffer ${name}_clock [dict get $side_nets $side] [expr {$side eq "west" ? $x + 20.0 : $x - 20.0}] $y]
+  $iterm connect $leaf
+}
+detailed_placement
+log "quad clock branch of 9 buffers built"
+
+# Delay the register trees' root until the quads' registers and the top's meet
+# The quad's clock pin sees the branch delay, and its registers the quad's own insertion delay on top.
+# Both sides are read with propagated clocks, after each step's legalization.
+set ::clock_tree_built 1
+read_constraints flow
+estimate_parasitics -placement
+set quad_insertion [string trim [read [open $quad_views/xbar_quad_insertion_slow.txt]]]
+proc clock_balance {} {
+  set pin_arrival 0.0
+  foreach iterm $::quad_clock_pins {
+    set name [[$iterm getInst] getName]/clk
+    set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return [list [expr {$pin_arrival + $::quad_insertion}] [mean_clock_arrival clk slow]]
+}
+lassign [clock_balance] quad_arrival register_arrival
+log [format "quad registers at %.3f ns, top registers at %.3f ns" $quad_arrival $register_arrival]
+set root_pins {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[[$iterm getInst] getName] ne "quad_clock_root"} {
+    lappend root_pins $iterm
+  }
+}
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set stages 0
+set input $clock_port_net
+while {$register_arrival < $quad_arrival - 0.05 && $stages < 40} {
+  incr stages
+  set buffer [odb::dbInst_create $block $delay_master clock_delay_$stages]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block clock_delay_${stages}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [ord::microns_to_dbu [expr {$middle_x + 10.0}]] [ord::microns_to_dbu [expr {60.0 + 4 * $stages}]]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set input $output
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [clock_balance] quad_arrival register_arrival
+}
+log [format "%d delay buffers ahead of the register trees: quad registers at %.3f ns, top registers at %.3f ns" \
+  $stages $quad_arrival $register_arrival]

@@ -18,6 +18,9 @@ set ring_margin 45.0
 set quad_master xbar_quad
 set macro_halo 4.0
 
+# Ports
+set buffer_block_ports 0
+
 # Placement and routing
 set place_density 0.55
 set signal_layers Metal2-TopMetal2
@@ -37,3 +40,8 @@ set repair_max_utilization 92
 # Quad outputs that the quad's RTL ties low until the chains are stitched; the quad's timing model
 # has no arc to them, so the flow holds them at 0 to keep the top's scan outputs constrained
 set tied_low_pins {u_quad*/scan_out*}
+
+# Routing
+# Global-route room held back on each layer, most on the pin-access layers
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set top_routing_layer TopMetal2

@@ -6,17 +6,21 @@ set block_lefs {}
 set block_libs {}
 
 # Die and core
-# The first synthesis gives 266,000 um2 of logic and 5,979 flops, 380,000 um2 as scan flops, so
-# 646,000 um2 of cells without synthesis buffers, and the SRAMs add 385,000 um2. At 53% of the core
-# that needs 1.95 mm2: 1,480 by 1,345 um, 1.1 to 1.
-set die_width 1480.0
-set die_height 1345.0
+# Synthesis gives 659,000 um2 of logic as scan flops without its buffers, and the SRAMs add
+# 385,000 um2. Tie cells and placement repair added 11.6% to the logic at the last outline. With
+# 3% more for the tree, 53% of the core needs 2.15 mm2: 1,550 by 1,409 um, 1.1 to 1.
+set die_width 1550.0
+set die_height 1409.0
 set core_margin_x 5.28
 set core_margin_y 7.56
 
 # Macros
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo 6.0
+
+# Ports
+# A buffer at each input gives the top a small load at every quad pin.
+set buffer_block_ports 1
 
 # Placement and routing
 set place_density 0.62
@@ -32,3 +36,8 @@ set watched_paths {
 
 # Repair stops short of this core utilization, macros included
 set repair_max_utilization 70
+
+# Routing
+# Global-route room held back on each layer, most on the pin-access layers
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set top_routing_layer Metal5
