@@ -830,7 +830,7 @@
 
   // Planted SRAM faults, run with the faulty macro model only
   task automatic test_bist_fault();
-    int macros [4];
+    int macros [15];
     logic [7:0] address [PORTS];
     logic [15:0] planted;
     logic [15:0] tested;
@@ -841,8 +841,8 @@
     start_up();
     score_data = 1'b0;
 
-    // Arm one fault in each of four macros through its own input port
-    macros = '{2, 7, 9, 14};
+    // Arm one fault in every macro but 11 through its own input port, so that each collar must report one
+    macros = '{2, 7, 9, 0, 1, 3, 4, 5, 6, 8, 10, 12, 13, 15, 14};
     planted = '0;
     /*verilator unroll_disable*/
     foreach (address[m]) begin
@@ -866,7 +866,7 @@
     drain(2000, "bist_fault arming");
 
     // Test all macros but one of the faulty ones
-    tested = 16'hFFFF & ~(16'h1 << macros[3]);
+    tested = 16'hFFFF & ~(16'h1 << macros[14]);
     expected_fail = planted & tested;
     if ($test$plusargs("bist_fault_wrong")) begin
       address[macros[1]] = address[macros[1]] + 8'd1;
