@@ -106,5 +106,7 @@ Records:
 - ``06_top_clock_trial.rst``: the top's first clock tree, stopped on hold.
 - ``07_ci_flow.rst``: the checks of the CI flow and each seen to fail.
 - ``08_mutants_and_chaining.rst``: mutation scores and the one-beat chaining fault.
+- ``09_model_cases_and_mutants.rst``: the protocol model cases in the bench, and
+  the quad's surviving mutants answered.
 - ``10_coverage.rst``: line and branch coverage of both levels, the TAP and
   test-mode checks added for it, and the exclusions.

@@ -28,11 +28,12 @@ routing, GDS and the whole `signoff run` are the next step. The bench passes on 
 | Scan shift through every chain | all pass | 20 of 20 on the stitched placed netlists (final netlists not yet built) | `make test-scan-shift-top` |
 | No control output unknown after reset (four-state) | none | none, on both synthesized netlists | `make ci-reset-x` |
 | BIST through the TAP on all 16 macros, planted fault reported | pass | pass on the RTL (final netlist not yet built) | bench run `tap_bist`, `make test-bist-fault` |
-| Mutants caught, all and control | 85% and 70% | quad 83% and 75%, top 87% and 80% (the top passes) | `signoff run --only mutants`, runs/08_mutants_and_chaining.rst |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 87% and 80% (both pass) | `signoff run --only mutants`, runs/09_model_cases_and_mutants.rst |
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 34,747, top 27,461 without synthesis buffers | synth in `runs/01_trial_synthesis.rst` |
 | Static IR drop, hold-buffer area, DRC, LVS, flat timing | see the specification | not run (no clock tree, routing or power run yet) | |
 
-Bench and mutant figures are from `signoff run --only lock,design,bench,mutants` on commit 11d9390. The placement runs used one RTL snapshot taken before the round-robin
+Bench figures are from `signoff run --only lock,design,bench,mutants` on commit 11d9390, and mutant figures from the
+runs in `runs/09_model_cases_and_mutants.rst`. The placement runs used one RTL snapshot taken before the round-robin
 fix and the removal of the output reservation (between commits a4b808f and 26ee9a2), so they will be
 rerun on the current RTL.
 Figures that rest on global or detailed placement (no clock tree, estimated wires) are estimates of the
@@ -45,10 +46,10 @@ estimate.
   clock tree has been built once (setup -0.038 ns, hold +0.037 ns, run cts-1), outside sign-off. The
   top's first tree stopped in hold repair (cts-2), because its branches to the quads are not yet early
   by the quads' insertion delay.
-- The quad's mutation score is 25 of 30 (83%) against 85%; its survivors need better tests
-  (`signoff/pending`). The quad was placed before the last RTL fixes and will be placed again.
-- The eight directed cases that the protocol models' counterexamples give are written in
-  `model/README.rst` but are not yet bench runs.
+- Seven quad mutants survive (27 of 30 and 16 of 20 caught, bars met). Six sit in descriptor
+  entries 13 and 14, which no packet reaches, and one is the BIST collar's compare enable, which
+  only `make test-bist-fault` sees (`runs/09_model_cases_and_mutants.rst`). The quad was placed
+  before the last RTL fixes and will be placed again.
 - The quad's utilization after placement repair is 56.6% against the 53% target (`signoff/pending`).
 - Scan stitching runs on the placed databases but is not yet a flow stage before the clock tree; the
   TAP's SCAN_INFO register still returns the plan's chain lengths (950 in the quads, 450 in the top),
