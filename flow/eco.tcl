@@ -9,8 +9,9 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
 # Time the routed wires as extracted
-stage_parasitics 8_route
-log [format "before the ECO: setup WNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+# Extraction drops the router's patches, so it runs in a session of its own and this one reads its SPEF.
+read_spef $stage_dir/8_route.spef
+log "before the ECO: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
 # Note each net's pins, so that only nets whose pins change or move lose their wires
 proc net_pins {} {
@@ -60,7 +61,8 @@ foreach net [[ord::get_db_block] getNets] {
   incr rerouted
 }
 log "$rerouted nets changed by the ECO"
-global_route -end_incremental
+# The detailed router settles the little overflow that the incremental global route may leave
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $stage_dir/eco_antenna.rpt]
 log "ECO route violations [congestion_markers $stage_dir/eco_drc.rpt], antenna violations $antennas"
@@ -70,6 +72,4 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supplies
-stage_parasitics 8_route
-log [format "after the ECO: setup WNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 save_stage 9_eco

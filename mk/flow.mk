@@ -116,7 +116,10 @@ $(2)/8_route.odb: $(2)/7_groute.odb
 $(2)/eco.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/$(1)/eco.tcl \
 	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
-$(2)/9_eco.odb: $(2)/8_route.odb $(2)/eco.digest
+$(2)/8_route.spef: $(2)/8_route.odb $(FLOW_REPO)/flow/extract.tcl
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_EXTRACT_STAGE=8_route $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+$(2)/9_eco.odb: $(2)/8_route.odb $(2)/8_route.spef $(2)/eco.digest
 	@echo "flow: $(1) ECO"
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }

@@ -382,7 +382,19 @@ def is_eligible_end(flop):
     if flop["domain"][1] or FIRST_STAGE.search(flop["name"]):
         return False
     net = flop["inst"].findITerm("Q").getNet()
-    return net is None or not list(net.getBTerms())
+    if net is not None and list(net.getBTerms()):
+        return False
+    return has_reset(flop["inst"])
+
+
+# A flop whose reset pin is driven by logic, not tied off, so that scan_out is known after reset
+def has_reset(inst):
+    pin = inst.findITerm("RESET_B")
+    net = pin.getNet() if pin is not None else None
+    if net is None or list(net.getBTerms()):
+        return net is not None
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return bool(drivers) and not any(iterm.getInst().getMaster().getName().startswith("sg13g2_tie") for iterm in drivers)
 
 
 def needs_latch(previous, following):
@@ -412,7 +424,7 @@ for chain, strip in enumerate(strips):
     log(f"chain {bits[chain]}: serpentine of {lanes} lanes, {best[0] / block.getDbUnitsPerMicron():.0f} um, "
         f"shortened to {wire_length(sequence, start, end) / block.getDbUnitsPerMicron():.0f} um")
 
-    # End the chain on a rising flop that is no synchronizer's first stage and drives no port
+    # End the chain on a rising flop with a reset that is no synchronizer's first stage and drives no port
     if not is_eligible_end(sequence[-1]):
         last_domain = sequence[-1]["domain"]
         for index in range(len(sequence) - 1, -1, -1):

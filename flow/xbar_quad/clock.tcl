@@ -19,12 +19,14 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -distance_between_buffers 150 -apply_ndr none
 repair_clock_nets
 
-# Hang each SRAM clock pin on a nearby branch about 0.5 ns ahead of the registers' mean latency
-# The early clock gives the 5.3 ns read access more of the cycle and the SRAM inputs hold margin.
+# Hang each SRAM clock pin on a nearby branch about 0.2 ns ahead of the registers' mean latency
+# The early clock gives the 5.3 ns read access a little more of the cycle. The SRAM inputs need up to
+# 0.4 ns of hold, so an earlier clock would cost a hold buffer on every input. Branch arrivals are
+# read with propagated clocks.
 set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
+read_constraints flow
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival clk slow] - 0.5}]
+set target [expr {[mean_clock_arrival clk slow] - 0.2}]
 set branches {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
