@@ -18,6 +18,12 @@ lef = "build/flow/xbar_quad/views/xbar_quad.lef"
 gds = "build/flow/xbar_quad/final.gds"
 lib = { slow = "build/flow/xbar_quad/views/xbar_quad_slow.lib", typical = "build/flow/xbar_quad/views/xbar_quad_typ.lib", fast = "build/flow/xbar_quad/views/xbar_quad_fast.lib" }
 
+# Supply taps: five a rail on the ring's west and east sides (TopMetal1), at a tenth, three tenths,
+# half, seven tenths and nine tenths of the die height (flow/lagan_xbar/power.tcl)
+[power]
+sources.VDD = [["TopMetal1", 15.62, 295.0], ["TopMetal1", 15.62, 884.0], ["TopMetal1", 15.62, 1473.0], ["TopMetal1", 15.62, 2062.0], ["TopMetal1", 15.62, 2651.0], ["TopMetal1", 3714.46, 295.0], ["TopMetal1", 3714.46, 884.0], ["TopMetal1", 3714.46, 1473.0], ["TopMetal1", 3714.46, 2062.0], ["TopMetal1", 3714.46, 2651.0]]
+sources.VSS = [["TopMetal1", 33.62, 295.0], ["TopMetal1", 33.62, 884.0], ["TopMetal1", 33.62, 1473.0], ["TopMetal1", 33.62, 2062.0], ["TopMetal1", 33.62, 2651.0], ["TopMetal1", 3696.46, 295.0], ["TopMetal1", 3696.46, 884.0], ["TopMetal1", 3696.46, 1473.0], ["TopMetal1", 3696.46, 2062.0], ["TopMetal1", 3696.46, 2651.0]]
+
 # Timing modes
 [[mode]]
 name = "func"

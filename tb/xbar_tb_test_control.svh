@@ -692,12 +692,14 @@
     foreach (no_address[m]) begin
       no_address[m] = 8'd0;
     end
+    print_figure("bist_start_ns", $realtime);
     bist_start_checked(16'hFFFF, "tap");
     tap_bist_status(tap_status);
     check(tap_status == '0, "tap: BIST_STATUS captured results while not done");
     pulse_trst_aligned();
     tap_after_trst();
     wait_bist_done(BIST_LIMIT_CYCLES, status);
+    print_figure("bist_end_ns", $realtime);
     check_bist_time(1'b1, "tap");
     check(status[2:0] == 3'b011, $sformatf("tap: BIST_STATUS %08h after the run", status));
     apb_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a passing run");
