@@ -2,7 +2,29 @@
 
 source $::env(FLOW_REPO)/flow/procs.tcl
 source [block_file setup.tcl]
-load_stage 8_route
+
+# Read the cells at all three corners, since sign-off holds slew to the typical corner's limits too
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach lef $block_lefs {
+  read_lef $lef
+}
+define_corners slow typ fast
+foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib
+}
+foreach {corner lib} $block_libs {
+  read_liberty -corner $corner $lib
+}
+set typ_view [string map {_slow.lib _typ.lib} [lindex $block_libs 1]]
+if {[llength $block_libs]} {
+  read_liberty -corner typ $typ_view
+}
+read_db $stage_dir/8_route.odb
+set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints flow
 set_routing_layers -signal $signal_layers
@@ -10,7 +32,9 @@ set_dont_use $dont_use_cells
 
 # Time the routed wires as extracted
 # Extraction drops the router's patches, so it runs in a session of its own and this one reads its SPEF.
-read_spef $stage_dir/8_route.spef
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $stage_dir/8_route.spef
+}
 log "before the ECO: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
 # Note each net's pins, so that only nets whose pins change or move lose their wires
@@ -21,7 +45,7 @@ proc net_pins {} {
     set points {}
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
-      lappend points "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+      lappend points "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y:[[[$iterm getInst] getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $points]
   }
@@ -36,15 +60,21 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [list $inst [[$inst getMaster] getName]]
   }
 }
 
-# Edit
+# Edit, then free the resized cells, which may now overlap their neighbours
 source [block_file eco.tcl]
+foreach entry $locked {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach entry $locked {
+  [lindex $entry 0] setPlacementStatus PLACED
 }
 
 # Drop the wires of every net whose pins changed, then route them
@@ -63,7 +93,13 @@ foreach net [[ord::get_db_block] getNets] {
 log "$rerouted nets changed by the ECO"
 # The detailed router settles the little overflow that the incremental global route may leave
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+set route_args [list -output_drc $stage_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  log "antenna repair round $round"
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+}
 set antennas [check_antennas -report_file $stage_dir/eco_antenna.rpt]
 log "ECO route violations [congestion_markers $stage_dir/eco_drc.rpt], antenna violations $antennas"
 

@@ -27,9 +27,11 @@ if {$step eq "global"} {
   share_tie_cells sg13g2_tielo L_LO 8
   global_connect
 
-  # Buffer a partition's inputs, so that the level above sees one small load at each pin
+  # Buffer a partition's ports, so that the level above sees one small load at each input and a
+  # strong driver at each output
   if {$buffer_block_ports} {
-    buffer_ports -inputs
+    buffer_ports -inputs -outputs
+    unbuffer_scan_outputs
   }
 
   # Repair slew, capacitance and fanout, then legalize

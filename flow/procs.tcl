@@ -327,3 +327,27 @@ proc stage_parasitics {stage} {
     estimate_parasitics -placement
   }
 }
+
+# Take the port buffers off the scan outputs again, whose tie cells the stitching replaces with the
+# chains' last flops
+proc unbuffer_scan_outputs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set buffer [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      set input_net [[$buffer findITerm A] getNet]
+      $bterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $bterm connect $input_net
+      incr removed
+      break
+    }
+  }
+  log "$removed scan output buffers removed"
+}

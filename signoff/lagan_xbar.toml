@@ -52,6 +52,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement, and scan_out is tied low in the RTL"
 
+# Lockup latches that the scan stitching puts where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan bit for half a period where a chain passes from one clock tree to another"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"

@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement, and scan_out is tied low in the RTL"
 
+# The quad's resets arrive from the top with the test bypass already applied, so test_mode has no
+# load inside the quad. The port stays for the uniform test interface of the four quads.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top applies the reset bypass before the quads, so the quad's test_mode port has no load"
+
 # Port budgets: the top's less the wire inside the top (constraints/xbar_quad.sdc derives them)
 [[timing.port]]
 name = "rx_*"

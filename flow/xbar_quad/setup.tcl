@@ -19,7 +19,8 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo 6.0
 
 # Ports
-# A buffer at each input gives the top a small load at every quad pin.
+# A buffer at each port gives the top a small load at every quad input and a strong driver at
+# every output, which drives up to 0.11 pF of the top's wire across the spine.
 set buffer_block_ports 1
 
 # Placement and routing
