@@ -28,9 +28,14 @@ module lagan_xbar_tb;
   real clk_period_ns;
   real pclk_phase_ns;
   real tck_phase_ns;
-  logic clk;
-  logic pclk;
-  logic tck;
+
+  // Start the clocks low
+  // A clock that powered up at 1 would fall at time 0, stepping the link models and the pclk count once
+  // more, and the stimulus would then depend on the simulator's random start.
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+
   logic rst_n;
   logic presetn;
   logic trst_n;
@@ -130,9 +135,6 @@ module lagan_xbar_tb;
     random_seed(seed);
     pclk_phase_ns = 1.3 + real'(random_below(170)) / 10.0;
     tck_phase_ns = 2.1 + real'(random_below(450)) / 10.0;
-    clk = 1'b0;
-    pclk = 1'b0;
-    tck = 1'b0;
     rst_n = (test_name == "resets");
     presetn = (test_name == "resets");
     trst_n = (test_name == "resets");

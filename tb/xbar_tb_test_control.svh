@@ -317,18 +317,24 @@
     wait_cycles(60);
 
     // Launch both transfers on the same pclk phase, a multiple of 40 ns apart
-    while (pclk_falls % 2 != 0) begin
-      @(negedge pclk);
-    end
+    // Each launch waits for a rising pclk edge. At a falling edge pclk_falls may not count that edge yet,
+    // and the two setups can then land an odd number of pclk cycles apart.
+    do begin
+      @(posedge pclk);
+    end while (pclk_falls % 2 != 0);
     apb_access(1'b0, port_register(3, REG_RX_PACKETS), 32'h0, value_read, error, done);
     read_edge = apb_start_edge;
-    while (pclk_falls % 2 != 0) begin
-      @(negedge pclk);
-    end
+    do begin
+      @(posedge pclk);
+    end while (pclk_falls % 2 != 0);
     value_written = 32'h0000_4000;
     apb_access(1'b1, port_register(3, REG_RX_PACKETS), value_written, rdata, error, done);
     write_edge = apb_start_edge;
     delta = write_edge - read_edge;
+
+    // Fail unless the setups are a whole number of 40 ns (5 clk cycles) apart
+    check(delta % 5 == 0, $sformatf("apb: write-plus-event setups %0d clk cycles apart, not a multiple of 40 ns",
+                                    delta));
     drain(3000, "apb write with events");
     wait_cycles(10);
     apb_read(port_register(3, REG_RX_PACKETS), value_final);
@@ -458,9 +464,14 @@
     wait_cycles(50);
     apb_expect(port_register(15, REG_RX_PACKETS), data, "RX_PACKETS of port 15 later, no replay");
     apb_expect(REG_ID, ID_VALUE, "ID after presetn");
-    apb_expect(port_register(9, REG_PORT_CTRL), 32'h0000_0303, "PORT_CTRL of port 9 after presetn");
+
+    // Check the configuration at once and idle only after the drain, because port 9 may still carry traffic
+    apb_read(port_register(9, REG_PORT_CTRL), data);
+    check((data & ~(32'h1 << CTRL_IDLE)) == 32'h0000_0103,
+          $sformatf("resets: PORT_CTRL of port 9 reads %08h after presetn, expected enabled and active at x2", data));
     apb_write(port_register(15, REG_RX_PACKETS), 32'h0);
     settle(6000, "resets presetn alone");
+    apb_expect(port_register(9, REG_PORT_CTRL), 32'h0000_0303, "PORT_CTRL of port 9 after presetn and drain");
 
     // trst_n alone in mid-traffic, then a TAP access in its first cycle after
     tap_select(IR_BYPASS);
