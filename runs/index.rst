@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one flow run at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainties, func mode unless stated. Placement figures come
+specification's uncertainties, func mode unless stated. Routed rows use the flow's
+own OpenRCX extraction at one nominal corner; sign-off's figures, where a row
+names them, come from its own extraction. Placement figures come
 before the clock tree, with estimated wires, so they are estimates of the final
 timing. Hold before the clock tree is shown for completeness; it is repaired
 after the tree. Overflow and DRC count need global and detailed routing, which
@@ -93,6 +95,69 @@ these runs did not reach. The records beside this file give causes and fixes.
      - not run
      - not run
      -
+   * - route-1
+     - quad
+     - detailed route and GDS, SRAM clocks on branches read with ideal clocks
+     - +0.704
+     - 0.000
+     - -0.413
+     - 0
+     - 0
+     - 55%
+   * - route-2
+     - quad
+     - ECO and GDS, ports buffered; sign-off: setup -0.503, 32 slew and 29 capacitance misses
+     - +0.763
+     - 0.000
+     - -0.494
+     - 0
+     - 1,040 (DRC)
+     - 55%
+   * - route-3
+     - quad
+     - ECO on three corners, repair_design, SRAM clocks off the delay chains; sign-off: setup -1.246, hold +0.045, DRC and LVS pass
+     - +0.763
+     - 0.000
+     - -0.416
+     - 0
+     - 0
+     - 55.5%
+   * - route-4
+     - quad
+     - floorplan with one row between SRAM1 and SRAM2; ECO stopped (DRT-0352) after 1,108 hold buffers; withdrawn
+     - -0.591 (before ECO)
+     - 
+     - -0.153
+     - 0
+     - 
+     - 
+   * - cts-3
+     - top
+     - clock tree with the quad branch, branch read with ideal clocks
+     - -1.043
+     - -12.293
+     - +0.048
+     - 
+     - 
+     - 
+   * - cts-4
+     - top
+     - clock tree, quad and top registers balanced at 3.70 ns
+     - -0.538
+     - -5.434
+     - +0.038
+     - 
+     - 
+     - 
+   * - cts-5
+     - top
+     - clock tree on route-3's views, balanced at 2.78 and 2.80 ns
+     - -0.029
+     - -0.055
+     - +0.038
+     - 
+     - 
+     - 
 
 Records:
 
@@ -110,3 +175,5 @@ Records:
   the quad's surviving mutants answered.
 - ``10_coverage.rst``: line and branch coverage of both levels, the TAP and
   test-mode checks added for it, and the exclusions.
+- ``11_quad_route.rst``: the quad to GDS, its ECO and the first sign-off run.
+- ``12_top_clock.rst``: the top's clock branches to the quads and its route.

@@ -11,6 +11,11 @@ gds = "build/flow/xbar_quad/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's extra rules are left out, as at a release of a block over 10,000 cells, because they
+# take over an hour on the quad alone
+[decks]
+extra_rules = false
+
 # Timing modes
 [[mode]]
 name = "func"

@@ -42,6 +42,9 @@ set repair_max_utilization 92
 set tied_low_pins {u_quad*/scan_out*}
 
 # Routing
-# Global-route room held back on each layer, most on the pin-access layers
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# Global-route room held back on each layer
+# The spine carries 32 buses of 34 bits into the crossbar. Holding back 0.65 of Metal2 and 0.5 of
+# Metal3, as in the quad, left Metal2 at 114% and Metal3 at 79% of their room (88,706 and 47,136
+# overflow), while Metal5 and the top metals stayed under 40%.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set top_routing_layer TopMetal2

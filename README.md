@@ -11,49 +11,47 @@ register bridge, the TAP and the BIST controller.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size; clock tree,
-routing, GDS and the whole `signoff run` are the next step. The bench passes on the RTL.
+The design is **not signed off**. The quad has been routed to GDS and run through `signoff run` as a
+whole (run route-3): 26 checks pass, among them DRC, LVS, antenna, routing, gate-level simulation,
+IR drop, mutants and coverage, and slack, electrical and record fail (`signoff/pending`). The top
+is placed and has its clock tree with the quads balanced; its routing, GDS and sign-off have not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns (milestone: -0.4 ns at placement) | quad +0.125 ns, top +0.034 ns at detailed placement (estimate, no clock tree); quad -0.038 ns after its clock tree | place-3, place-5, cts-1 in `runs/index.rst` |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +31.2 ns, top +13.0 ns at detailed placement (estimate) | place-3, place-5 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | bench run `workload` |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 at x1, x2 and x4 | bench run `latency` |
-| Quad utilization | 53% | 54.5% at global placement, 56.6% after repair | `scripts/check_floorplan.py`, place-3 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -1.246 ns (sign-off, routed); top -0.029 ns after its clock tree (estimate, quad views of route-3) | route-3, cts-5 in `runs/index.rst` |
+| Hold slack, every corner | 0 ns | quad +0.045 ns (sign-off, routed); top +0.038 ns after its clock tree (estimate) | route-3, cts-5 |
+| Setup slack in shift mode (25 MHz) | 0 ns | top +12.5 ns after its clock tree (estimate) | cts-5 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-3 |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-3 |
+| Quad utilization | 53% | 55.7% after routing | sign-off on route-3 |
+| Static IR drop of the quad | 0.6% | 0.05% (0.62 mV) at 78.2 mW | sign-off on route-3 |
+| Hold-buffer area | under 10% of cell area | quad 0.88% | `scripts/check_hold_area.py` on route-3 |
+| DRC, LVS, antenna, routing | clean | quad clean | sign-off on route-3 |
+| Slew, capacitance, fanout | Liberty's | quad: 30 slew and 27 capacitance misses at the slow corner | sign-off on route-3 |
 | Channel between north and south quads | at most 40 um | 34.4 um | floorplan check on place-4 |
 | Aspect ratio, quad and top | 1.1 and 1.3 | 1.10 and 1.27 | floorplan check |
-| Keep-out: no cell or supply shape, every layer blocked | empty | empty | floorplan check on place-4 |
-| Scan chains, balance within 5% at each level | 20 chains | quad 1,515 / 1,514 (0.07%), top 389 / 388 (0.26%), 3 lockup latches; stitched on the placed databases, not yet in the flow | `make dft-quad dft-top` |
-| Scan shift through every chain | all pass | 20 of 20 on the stitched placed netlists (final netlists not yet built) | `make test-scan-shift-top` |
-| No control output unknown after reset (four-state) | none | none, on both synthesized netlists | `make ci-reset-x` |
-| BIST through the TAP on all 16 macros, planted fault reported | pass | pass on the RTL (final netlist not yet built) | bench run `tap_bist`, `make test-bist-fault` |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 87% and 80% (both pass) | `signoff run --only mutants`, runs/09_model_cases_and_mutants.rst |
-| Cells | quad 28,000, top 34,000 (ceilings) | quad 34,747, top 27,461 without synthesis buffers | synth in `runs/01_trial_synthesis.rst` |
-| Static IR drop, hold-buffer area, DRC, LVS, flat timing | see the specification | not run (no clock tree, routing or power run yet) | |
+| Scan chains, balance within 5% at each level | 20 chains | quad 1,528 / 1,527 (0.07%), top 369 / 368 (0.27%), 3 lockup latches, stitched in the flow | `scan.rpt` of route-3 and cts-5 |
+| Scan shift through every chain | all pass | the quad's 4 chains on its final netlist; the top's not yet on final netlists | `make signoff-scan-shift-quad` |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 87% and 80% | sign-off on route-3, `runs/09_model_cases_and_mutants.rst` |
+| Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | `runs/10_coverage.rst` |
+| Cells | quad 28,000, top 34,000 (ceilings) | quad 37,011, top 25,392 without synthesis buffers | synthesis of commit 71ddaf4 |
 
-Bench figures are from `signoff run --only lock,design,bench,mutants` on commit 11d9390, and mutant figures from the
-runs in `runs/09_model_cases_and_mutants.rst`. The placement runs used one RTL snapshot taken before the round-robin
-fix and the removal of the output reservation (between commits a4b808f and 26ee9a2), so they will be
-rerun on the current RTL.
-Figures that rest on global or detailed placement (no clock tree, estimated wires) are estimates of the
-final timing. The quad's Liberty view used at the top is written from the placed quad and is also an
-estimate.
+Figures marked as estimates rest on placement parasitics and the quad's Liberty view. The quad's
+timing views used at the top come from the routed quad (route-3) with the flow's own extraction.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and the whole `signoff run` at both levels are not run yet. The quad's
-  clock tree has been built once (setup -0.038 ns, hold +0.037 ns, run cts-1), outside sign-off. The
-  top's first tree stopped in hold repair (cts-2), because its branches to the quads are not yet early
-  by the quads' insertion delay.
-- Seven quad mutants survive (27 of 30 and 16 of 20 caught, bars met). Six sit in descriptor
-  entries 13 and 14, which no packet reaches, and one is the BIST collar's compare enable, which
-  only `make test-bist-fault` sees (`runs/09_model_cases_and_mutants.rst`). The quad was placed
-  before the last RTL fixes and will be placed again.
-- The quad's utilization after placement repair is 56.6% against the 53% target (`signoff/pending`).
-- Scan stitching runs on the placed databases but is not yet a flow stage before the clock tree; the
-  TAP's SCAN_INFO register still returns the plan's chain lengths (950 in the quads, 450 in the top),
-  not the stitched 1,515 and 389.
+- The quad misses setup by 1.246 ns at sign-off's slow corner, where the flow's own extraction
+  saw +0.763 ns, and has slew and capacitance misses on the shared SRAM BIST nets and the tx_data
+  flops. The ECO must repair against sign-off's slow-corner extraction.
+- The top's routing, GDS and sign-off, flat timing across both levels, and `make signoff` as a
+  whole have not run. The top's global route with the quad's layer settings overflowed in the spine
+  (`runs/12_top_clock.rst`); the top now keeps more of Metal2 and Metal3, not yet routed.
+- The clock skew and insertion delay of each level are read from the clock script's log and
+  sign-off's figures (quad latency 2.29 ns, skew 0.52 ns); the project's own report script is not
+  written yet.
+- RTL freeze is not declared. The last RTL change writes each egress word when it arrives
+  (`runs/11_quad_route.rst`).
 - The bench never overrides `ALLOC_ITERS`, so two and three iterations were run only with the default
   edited in a private copy.
 
@@ -70,6 +68,8 @@ protocol models (installed by `make model`). The kit is IHP SG13G2 at `$PDK_ROOT
 | `make test-bist-fault` | BIST through the TAP with faulty macro models |
 | `make model` | the Murphi models of the allocation protocol, outside CI |
 | `make flow-quad`, `make flow-top` | each level through placement, with timing reports in every mode |
+| `make flow-final-quad`, `make flow-final-top` | each level through scan, clock tree, routing, ECO and GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own sign-off scripts |
 
 `build/` holds every generated file and is never committed. Make it a link to a cache folder if you
 like; a clean checkout starts with it empty.
