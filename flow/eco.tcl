@@ -64,6 +64,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Repair on the global routes
+# With the SPEF loaded, the resizer times each net that it edits with no wire at all (EST-0027): on
+# the routed quad it reported 40 nets repaired and left all 30 slew misses as they were. The global
+# routes, restored from the router's guides, carry each net's detours, and the resizer updates
+# them as it edits.
+estimate_parasitics -global_routing
+log "on global routes: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+
 # Edit, then free the resized cells, which may now overlap their neighbours
 source [block_file eco.tcl]
 foreach entry $locked {

@@ -22,6 +22,7 @@ proc read_libraries {} {
     read_lef $lef
   }
   define_corners slow fast
+  set ::flow_corners {slow fast}
   read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -312,8 +313,11 @@ proc add_diode {net x y} {
 }
 
 # Wire parasitics of a stage: placement estimates, global routes, or extraction of the routed wires
+# The timer does not take extract_parasitics' results in the same session (report_parasitic_annotation
+# counted every driver unannotated), so the extraction goes through a SPEF that the timer reads
+# back, at each corner that the session defines.
 proc stage_parasitics {stage} {
-  global platform
+  global platform stage_dir
   set number [scan $stage %d]
   if {$stage eq "final" || $number >= 8} {
     if {![info exists ::process_corner]} {
@@ -321,6 +325,20 @@ proc stage_parasitics {stage} {
       set ::process_corner X
     }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $stage_dir/extract_[pid].spef
+    write_spef $spef
+    if {[info exists ::flow_corners]} {
+      foreach corner $::flow_corners {
+        read_spef -corner $corner $spef
+      }
+    } else {
+      read_spef $spef
+    }
+    file delete $spef
+    set unannotated [unannotated_drivers]
+    if {$unannotated > 0} {
+      error "$unannotated drivers without extracted parasitics"
+    }
   } elseif {$number == 7} {
     estimate_parasitics -global_routing
   } else {
@@ -350,4 +368,38 @@ proc unbuffer_scan_outputs {} {
     }
   }
   log "$removed scan output buffers removed"
+}
+
+# Count the drivers that the timer has no parasitics for, leaving out drivers of nets without loads
+# (the tree's dummy loads, an unread input)
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    error "report_parasitic_annotation gave no count: $text"
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set net NULL
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "unannotated driver $name is not in the database"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "unannotated driver $name is not in the database"
+      }
+      set net [$bterm getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr count
+  }
+  return $count
 }

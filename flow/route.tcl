@@ -25,10 +25,16 @@ if {$step eq "global"} {
   }
   global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 
-  # Repair antennas and timing on global routes
+  # Repair slew, capacitance and timing on global routes
+  # Placement repair sees a net's Steiner tree, not its detour round a macro: a buf_1 in the quad
+  # drove 1.5 mm of routed wire round an SRAM to two BIST enable pins, at a slew of 2.7 ns against
+  # 1 ns. The global routes show such detours. The margins cover the extracted wires, which time
+  # slower than these estimates (worst setup slack -1.17 ns extracted against -0.64 ns estimated on
+  # the same routed quad).
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 0.2
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   detailed_placement
   file delete $stage_dir/congestion.rpt
