@@ -14,7 +14,8 @@ SIGNOFF_TOP_NETLIST = $(SIGNOFF_DIR)/lagan_xbar/layout/final.v
 
 # Items of make signoff, each a target of its own
 SIGNOFF_ITEMS := signoff-quad signoff-top signoff-flat-timing signoff-scan-shift-quad signoff-scan-shift-top \
-  signoff-bist-netlist signoff-reset-x signoff-floorplan-quad signoff-floorplan-top signoff-hold-quad signoff-hold-top
+  signoff-bist-netlist signoff-reset-x signoff-floorplan-quad signoff-floorplan-top signoff-hold-quad signoff-hold-top \
+  signoff-clock-quad signoff-clock-top
 
 .PHONY: signoff signoff-layouts $(SIGNOFF_ITEMS) flat-timing-synth bist-netlist-synth
 
@@ -105,3 +106,12 @@ signoff-hold-quad:
 
 signoff-hold-top:
 	openroad -python -exit -threads 1 scripts/check_hold_area.py -- --odb $(TOP_DIR)/final.odb
+
+# Clock latencies of both final databases, with parasitics extracted in each corner's session
+signoff-clock-quad:
+	openroad -python -exit -threads 1 scripts/clock_report.py -- --level xbar_quad --odb $(QUAD_DIR)/final.odb \
+	  --quad-views $(QUAD_DIR)/views --out $(SIGNOFF_CHECKS)/clock
+
+signoff-clock-top:
+	openroad -python -exit -threads 1 scripts/clock_report.py -- --level lagan_xbar --odb $(TOP_DIR)/final.odb \
+	  --quad-views $(QUAD_DIR)/views --out $(SIGNOFF_CHECKS)/clock
