@@ -38,3 +38,93 @@ foreach inst [find_macros $sram_master] {
   }
 }
 log "$removed delay buffers taken off the SRAM clock pins"
+
+# Put each SRAM's clock pins on an early branch
+# The builder balances the SRAM clock pins with the registers, within a few tens of picoseconds
+# either way. A buf_8 beside each SRAM takes the tree at the level whose arrival, with the buffer,
+# comes nearest the register mean less the lead, so the read path gains the lead and the SRAM
+# inputs gain hold margin. The lead is set at the slow corner and gives about 0.5 ns at typical.
+set sram_lead 0.75
+set branch_delay 0.15
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $sram_lead}]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst [find_macros $sram_master] {
+  set clock_pins {}
+  foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    lappend clock_pins [$inst findITerm $name]
+  }
+
+  # Walk up the tree from the SRAM to the clock port
+  set best_net ""
+  set best_error 1e9
+  set net [[lindex $clock_pins 0] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      set arrival 0.0
+    } else {
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    }
+    set error [expr {abs($arrival + $branch_delay - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+    if {$driver eq ""} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # Drive the four clock pins from a buffer beside them on that net
+  set x 0
+  set y 0
+  foreach pin $clock_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set name [string map {. _ \[ _ \] _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create [ord::get_db_block] $branch_master $name]
+  set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $branch setSigType CLOCK
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $branch
+  }
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $best_net
+  $buffer setLocation [expr {$x / 4}] [expr {$y / 4}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Drop the tree buffers that the SRAMs alone loaded
+set dropped 1
+set unloaded 0
+while {$dropped} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match clkbuf* [$inst getName]]} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    set dropped 1
+    incr unloaded
+  }
+}
+estimate_parasitics -placement
+foreach inst [find_macros $sram_master] {
+  set pin [get_pins [$inst getName]/A_CLK]
+  log "[$inst getName] clock [format %.3f [get_property $pin arrival_max_rise]] ns against a register mean of [format %.3f $register_mean] ns (slow corner)"
+}
+log "$unloaded tree buffers dropped with the SRAM loads"
