@@ -95,6 +95,13 @@ foreach bterm [$block getBTerms] {
   set edge [expr {[$box xMin] < [ord::microns_to_dbu [expr {$die_width / 2}]] ? "west" : "east"}]
   place_edge_pins [list [$bterm getName]] $edge Metal3 $y 0
   incr link_ports
+
+  # Keep repair off the link nets
+  # No row lies between the die edge and a quad, so a hold buffer on a link input is placed in the
+  # channel or the spine. Hold repair put 404 of them there, and their nets ran up to 400 um along
+  # the die edge and back, which overflowed the channel and the ring margin. The quad meets its own
+  # hold budget at these pins.
+  [$bterm getNet] setDoNotTouch 1
 }
 log "$link_ports link pins level with their quad pins"
 

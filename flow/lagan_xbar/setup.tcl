@@ -7,10 +7,12 @@ set block_lefs [list $quad_views/xbar_quad.lef]
 set block_libs [list slow $quad_views/xbar_quad_slow.lib fast $quad_views/xbar_quad_fast.lib]
 
 # Die and core
-# The die follows the quad: two quads and the 540 um spine across, two quads and a channel of at
-# most 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. With the quad of
-# 1,480 by 1,345 um that is 3,590 by 2,820 um, 1.27 to 1.
-set spine_width 540.0
+# The die follows the quad: two quads and the spine across, two quads and a channel of at most
+# 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. The spine is 660 um wide
+# where the plan has about 540, because at 540 um the crossbar's wires overflowed the vertical
+# layers in global routing (about 1,700 nets cross the spine's width just south of the channel).
+# With the quad of 1,550 by 1,409 um the die is 3,850 by 2,946 um, 1.31 to 1.
+set spine_width 660.0
 set quad_channel 38.0
 set ring_margin 45.0
 
@@ -22,7 +24,9 @@ set macro_halo 4.0
 set buffer_block_ports 0
 
 # Placement and routing
-set place_density 0.55
+# The spine's cells fill about a quarter of it, and a lower target spreads the crossbar slices
+# over more of its height.
+set place_density 0.40
 set signal_layers Metal2-TopMetal2
 
 # Paths watched in timing reports
@@ -46,5 +50,8 @@ set tied_low_pins {u_quad*/scan_out*}
 # The spine carries 32 buses of 34 bits into the crossbar. Holding back 0.65 of Metal2 and 0.5 of
 # Metal3, as in the quad, left Metal2 at 114% and Metal3 at 79% of their room (88,706 and 47,136
 # overflow), while Metal5 and the top metals stayed under 40%.
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# With 0.3 on Metal2 and Metal3 and a placement density of 0.55, the crossbar's vertical wires
+# still overflowed Metal2 and Metal4 in a band 500 um high at mid-height of the spine (usage of 25
+# to 28 tracks a gcell against 24).
+set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set top_routing_layer TopMetal2
