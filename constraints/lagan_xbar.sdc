@@ -92,13 +92,16 @@ set_output_delay {*}$at_tck -clock_fall -max [expr {$tck_period / 2}] [get_ports
 set_output_delay {*}$at_tck -clock_fall -min 0.0 [get_ports tap_tdo]
 
 # Test control ports
-# In the flow's own mode both are timed as inputs of every clock with half its period, so that their
-# trees are built and repaired in each domain that they reach.
+# In the flow's own mode both are timed as clk inputs with half its period, so that their trees are
+# built and repaired. Timed as inputs of tck as well, they met the clock crossings' 8 ns bound
+# into clk with tck's half period of 25 ns, a miss of 22 ns that held up repair on global routes.
+# Their paths into pclk and tck flops are false here: both ports are static in every sign-off mode,
+# so those paths carry no data while pclk or tck runs, and the crossings' bound would only measure
+# the clk tree's latency.
 if {$mode eq "flow"} {
-  foreach {at period} [list $at_clk $clk_period $at_pclk $pclk_period $at_tck $tck_period] {
-    set_input_delay {*}$at -max [expr {$period / 2}] -add_delay [get_ports {test_mode scan_en}]
-    set_input_delay {*}$at -min 0.0 -add_delay [get_ports {test_mode scan_en}]
-  }
+  set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports {test_mode scan_en}]
+  set_input_delay {*}$at_clk -min 0.0 [get_ports {test_mode scan_en}]
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks {pclk tck}]
 }
 
 # Resets
