@@ -90,7 +90,7 @@ foreach inst [find_macros $sram_master] {
     incr x $pin_x
     incr y $pin_y
   }
-  set name [string map {. _ \[ _ \] _} [$inst getName]]_clock
+  set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]_clock
   set buffer [odb::dbInst_create [ord::get_db_block] $branch_master $name]
   set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $branch setSigType CLOCK
