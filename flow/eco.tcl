@@ -53,14 +53,13 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Open the routing and lock every placed cell, so that only new and resized cells move
+# Open the routing and note every placed cell
 remove_fillers
 global_route -start_incremental
-set locked {}
+set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [list $inst [[$inst getMaster] getName]]
+    lappend placed [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
 
@@ -72,17 +71,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -global_routing
 log "on global routes: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
-# Edit, then free the resized cells, which may now overlap their neighbours
+# Edit, then lock the cells that kept their master and place, so that only new, resized and
+# moved cells are legalized
+# The resizer moves some port buffers as it repairs, so the cells stay free until it is done.
 source [block_file eco.tcl]
-foreach entry $locked {
-  lassign $entry inst master
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
+set locked {}
+foreach entry $placed {
+  lassign $entry name master location
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus PLACED
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Drop the wires of every net whose pins changed, then route them

@@ -21,8 +21,8 @@ lib = { slow = "build/flow/xbar_quad/views/xbar_quad_slow.lib", typical = "build
 # Supply taps: five a rail on the ring's west and east sides (TopMetal1), at a tenth, three tenths,
 # half, seven tenths and nine tenths of the die height (flow/lagan_xbar/power.tcl)
 [power]
-sources.VDD = [["TopMetal1", 15.62, 295.0], ["TopMetal1", 15.62, 884.0], ["TopMetal1", 15.62, 1473.0], ["TopMetal1", 15.62, 2062.0], ["TopMetal1", 15.62, 2651.0], ["TopMetal1", 3834.46, 295.0], ["TopMetal1", 3834.46, 884.0], ["TopMetal1", 3834.46, 1473.0], ["TopMetal1", 3834.46, 2062.0], ["TopMetal1", 3834.46, 2651.0]]
-sources.VSS = [["TopMetal1", 33.62, 295.0], ["TopMetal1", 33.62, 884.0], ["TopMetal1", 33.62, 1473.0], ["TopMetal1", 33.62, 2062.0], ["TopMetal1", 33.62, 2651.0], ["TopMetal1", 3816.46, 295.0], ["TopMetal1", 3816.46, 884.0], ["TopMetal1", 3816.46, 1473.0], ["TopMetal1", 3816.46, 2062.0], ["TopMetal1", 3816.46, 2651.0]]
+sources.VDD = [["TopMetal1", 15.62, 295.0], ["TopMetal1", 15.62, 884.0], ["TopMetal1", 15.62, 1473.0], ["TopMetal1", 15.62, 2062.0], ["TopMetal1", 15.62, 2651.0], ["TopMetal1", 3974.46, 295.0], ["TopMetal1", 3974.46, 884.0], ["TopMetal1", 3974.46, 1473.0], ["TopMetal1", 3974.46, 2062.0], ["TopMetal1", 3974.46, 2651.0]]
+sources.VSS = [["TopMetal1", 33.62, 295.0], ["TopMetal1", 33.62, 884.0], ["TopMetal1", 33.62, 1473.0], ["TopMetal1", 33.62, 2062.0], ["TopMetal1", 33.62, 2651.0], ["TopMetal1", 3956.46, 295.0], ["TopMetal1", 3956.46, 884.0], ["TopMetal1", 3956.46, 1473.0], ["TopMetal1", 3956.46, 2062.0], ["TopMetal1", 3956.46, 2651.0]]
 
 # The kit's extra rules are left out, as at a release of a block over 10,000 cells, because they
 # take over an hour on the quad alone

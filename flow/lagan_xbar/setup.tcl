@@ -8,11 +8,13 @@ set block_libs [list slow $quad_views/xbar_quad_slow.lib fast $quad_views/xbar_q
 
 # Die and core
 # The die follows the quad: two quads and the spine across, two quads and a channel of at most
-# 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. The spine is 660 um wide
-# where the plan has about 540, because at 540 um the crossbar's wires overflowed the vertical
-# layers in global routing (about 1,700 nets cross the spine's width just south of the channel).
-# With the quad of 1,550 by 1,409 um the die is 3,850 by 2,946 um, 1.31 to 1.
-set spine_width 660.0
+# 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. The plan sized the spine at
+# about 540 um for 17,000 cells; synthesis gives the top 25,392, and at 540 um the crossbar's wires
+# overflowed the vertical layers in global routing. At 660 um global routing passed, but detailed
+# routing left 16,556 violations after two passes, most of them on Metal2 across the spine. The
+# spine is widened to 800 um, about in proportion to the cells. With the quad of 1,550 by 1,409 um
+# the die is 3,990 by 2,946 um, 1.35 to 1.
+set spine_width 800.0
 set quad_channel 38.0
 set ring_margin 45.0
 
@@ -50,8 +52,9 @@ set tied_low_pins {u_quad*/scan_out*}
 # The spine carries 32 buses of 34 bits into the crossbar. Holding back 0.65 of Metal2 and 0.5 of
 # Metal3, as in the quad, left Metal2 at 114% and Metal3 at 79% of their room (88,706 and 47,136
 # overflow), while Metal5 and the top metals stayed under 40%.
-# With 0.3 on Metal2 and Metal3 and a placement density of 0.55, the crossbar's vertical wires
-# still overflowed Metal2 and Metal4 in a band 500 um high at mid-height of the spine (usage of 25
-# to 28 tracks a gcell against 24).
-set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# With 0.3 on Metal2 and Metal3 and the 540 um spine, the crossbar's vertical wires overflowed
+# Metal2 and Metal4 in a band at mid-height of the spine. On the 800 um spine, 0.4 on Metal2 left
+# one overflow and 0.2 none; 0.35 keeps room on Metal2 for the detailed router, which left most of
+# its violations there on the 660 um spine at 0.2.
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set top_routing_layer TopMetal2
