@@ -4,7 +4,9 @@ Runs
 Each row is one flow run at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainties, func mode unless stated. Routed rows use the flow's
 own OpenRCX extraction at one nominal corner; sign-off's figures, where a row
-names them, come from its own extraction. Placement figures come
+names them, come from its own extraction. The flow's figures of route-1 to route-4 had no wire
+parasitics, because the extraction never reached the timer (``13_quad_extracted_timing.rst``);
+only their sign-off figures stand. Placement figures come
 before the clock tree, with estimated wires, so they are estimates of the final
 timing. Hold before the clock tree is shown for completeness; it is repaired
 after the tree. Overflow and DRC count need global and detailed routing, which
@@ -131,6 +133,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 
      - 
+   * - route-5
+     - quad
+     - routed stages timed through a SPEF, repair on global routes, SRAM clocks on an early branch; sign-off: setup -0.491, hold +0.021, no slew miss, 8 capacitance misses, DRC and LVS pass
+     - -0.304
+     - -1.090
+     - +0.016
+     - 0
+     - 0
+     - 55.5%
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
@@ -177,3 +188,5 @@ Records:
   test-mode checks added for it, and the exclusions.
 - ``11_quad_route.rst``: the quad to GDS, its ECO and the first sign-off run.
 - ``12_top_clock.rst``: the top's clock branches to the quads and its route.
+- ``13_quad_extracted_timing.rst``: the quad timed and repaired on its routed
+  wires, and the SRAMs' early clock branch.
