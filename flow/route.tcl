@@ -34,7 +34,9 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
-  repair_timing -setup -setup_margin 0.2
+  if {![info exists groute_setup_repair] || $groute_setup_repair} {
+    repair_timing -setup -setup_margin 0.2
+  }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   detailed_placement
   file delete $stage_dir/congestion.rpt

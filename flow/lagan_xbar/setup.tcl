@@ -58,3 +58,8 @@ set tied_low_pins {u_quad*/scan_out*}
 # its violations there on the 660 um spine at 0.2.
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set top_routing_layer TopMetal2
+
+# Leave setup repair on global routes to the ECO
+# On the top it ran for over ten minutes on one thread without ending its first pass, at the reset
+# net to the quads (-1.47 ns at u_quad2/rst_n).
+set groute_setup_repair 0
