@@ -17,7 +17,7 @@ TOP_RTL = $(FLOW_RTL_DIR)/xbar_pkg.sv $(filter-out $(FLOW_RTL_DIR)/xbar_pkg.sv,$
 FLOW_TOOLS := flow/procs.tcl
 FLOW_RUN = cd $(FLOW_REPO) && FLOW_REPO=$(FLOW_REPO) FLOW_THREADS=$(FLOW_THREADS) FLOW_QUAD_DIR=$(QUAD_DIR)
 
-.PHONY: flow place flow-quad flow-top flow-pictures ci-flow flow-force flow-final-quad flow-final-top flow-cts-quad \
+.PHONY: flow place flow-quad flow-top flow-pictures flow-routed-pictures ci-flow flow-force flow-final-quad flow-final-top flow-cts-quad \
   flow-groute-quad
 
 # Rewrite a stage's digest of its inputs only when their content changes, so that a stage reruns
@@ -186,6 +186,11 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 	  -exit flow/write_def.tcl > $(FLOW_BUILD)/$*/write_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/write_def.log; exit 1; }
 	@$(PYTHON_EXE) $(FLOW_REPO)/flow/picture.py $(FLOW_BUILD)/$*/5_place.def $@ $(FLOW_LEFS)
 
+# Layout pictures of the routed levels, from their GDS with the kit's layer colours
+FLOW_ROUTED_PICTURES := $(FLOW_REPO)/runs/xbar_quad_routed.png $(FLOW_REPO)/runs/lagan_xbar_routed.png
+$(FLOW_REPO)/runs/%_routed.png: $(FLOW_BUILD)/%/final.gds
+	@$(PYTHON_EXE) $(FLOW_REPO)/flow/routed_picture.py $< $@ $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
 # Levels
 flow-final-quad: $(QUAD_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/9_eco_$(mode).txt)
 flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/9_eco_$(mode).txt)
@@ -196,6 +201,7 @@ flow-top: $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/5_place_$(mode).txt)
 flow: flow-quad flow-top
 place: flow
 flow-pictures: $(FLOW_PICTURES)
+flow-routed-pictures: $(FLOW_ROUTED_PICTURES)
 
 # Quad through global placement, with its checks in every mode
 ci-flow: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/4_global_$(mode).txt)

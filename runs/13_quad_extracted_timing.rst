@@ -103,10 +103,19 @@ Open
 
 Before the ECO, the extracted quad read -0.281 ns and the global routes
 +0.154 ns, so repairs on the global routes stop about 0.4 ns short. Sizing
-alone keeps every net and can be timed on the SPEF; a trial of sizing on the
-extracted wires ahead of buffering raised the SPEF's setup WNS from -0.281 to
-+0.103 ns before routing, but it has not been taken through routing and
-sign-off and is not in the flow. The capacitance misses on SRAM read data and
+alone keeps every net and can be timed on the SPEF. A trial ECO on route-5's
+routed database that sized cells on the extracted wires ahead of the repairs on
+global routes (``repair_timing -setup -setup_margin 0.1 -skip_buffering
+-skip_buffer_removal -skip_gate_cloning -skip_pin_swap``, three threads) raised
+the setup WNS from -0.281 to +0.103 ns before routing, and the flow's report of
+its routed result read:
+
+.. code-block:: text
+
+   flow: xbar_quad 9_eco func setup WNS 0.093 TNS 0.000 hold WNS 0.016 (ns, slow and fast corners)
+
+It has not been through sign-off, and the quad's ECO does not include it yet;
+the top's ECO does. The capacitance misses on SRAM read data and
 the three unbuffered scan ports are in ``signoff/pending``. The chain stitching
 joins the first and last flops of a chain straight to the scan ports, so it
 needs to put a buffer at each.
