@@ -1,0 +1,20 @@
+name,figure,value
+xbar_quad,bench_bist_end_ns,74713.1
+xbar_quad,bench_bist_start_ns,31614.1
+xbar_quad,bench_cycles,2114
+xbar_quad,bench_head_latency_cycles,10
+xbar_quad,bench_workload_beats_per_cycle,16
+xbar_quad,bench_workload_window_end_ns,13952
+xbar_quad,bench_workload_window_start_ns,2912
+xbar_quad,cell_area_um2,806523
+xbar_quad,core_area_um2,2.14131e+06
+xbar_quad,die_area_um2,2.18395e+06
+xbar_quad,excepted_endpoints,0
+xbar_quad,exceptions,2
+xbar_quad,hold_slack_ns,0.021008
+xbar_quad,period_ns,8
+xbar_quad,power_mw,78.055
+xbar_quad,setup_slack_ns,-0.49054
+xbar_quad,synth_cells,46591
+xbar_quad,timed_endpoints,58592
+xbar_quad,wire_length_um,3.35313e+06
