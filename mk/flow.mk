@@ -186,6 +186,30 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 	  -exit flow/write_def.tcl > $(FLOW_BUILD)/$*/write_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/write_def.log; exit 1; }
 	@$(PYTHON_EXE) $(FLOW_REPO)/flow/picture.py $(FLOW_BUILD)/$*/5_place.def $@ $(FLOW_LEFS)
 
+# Hand-off views of each level: GDS, netlist, SPEF of the final layout and SDC, with the quad's
+# abstract and Liberty views
+FLOW_HANDOFF := $(FLOW_BUILD)/handoff
+$(QUAD_DIR)/final.spef: $(QUAD_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
+	@$(FLOW_RUN) FLOW_DESIGN=xbar_quad FLOW_DIR=$(QUAD_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_xbar_quad) \
+	  -exit flow/extract.tcl > $(QUAD_DIR)/extract_final.log 2>&1 || { tail -20 $(QUAD_DIR)/extract_final.log; exit 1; }
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
+	@$(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_lagan_xbar) \
+	  -exit flow/extract.tcl > $(TOP_DIR)/extract_final.log 2>&1 || { tail -20 $(TOP_DIR)/extract_final.log; exit 1; }
+
+.PHONY: handoff handoff-quad handoff-top
+handoff-quad: $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.spef $(QUAD_DIR)/views/xbar_quad.lef
+	@mkdir -p $(FLOW_HANDOFF)/xbar_quad
+	@cp $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/views/xbar_quad.lef \
+	  $(QUAD_DIR)/views/xbar_quad_slow.lib $(QUAD_DIR)/views/xbar_quad_typ.lib $(QUAD_DIR)/views/xbar_quad_fast.lib \
+	  $(FLOW_REPO)/constraints/xbar_quad.sdc $(FLOW_HANDOFF)/xbar_quad/
+	@echo "flow: hand-off views of xbar_quad in $(FLOW_HANDOFF)/xbar_quad"
+handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef
+	@mkdir -p $(FLOW_HANDOFF)/lagan_xbar
+	@cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLOW_REPO)/constraints/lagan_xbar.sdc \
+	  $(FLOW_HANDOFF)/lagan_xbar/
+	@echo "flow: hand-off views of lagan_xbar in $(FLOW_HANDOFF)/lagan_xbar (no abstract or Liberty of the top yet)"
+handoff: handoff-quad handoff-top
+
 # Layout pictures of the routed levels, from their GDS with the kit's layer colours
 FLOW_ROUTED_PICTURES := $(FLOW_REPO)/runs/xbar_quad_routed.png $(FLOW_REPO)/runs/lagan_xbar_routed.png
 $(FLOW_REPO)/runs/%_routed.png: $(FLOW_BUILD)/%/final.gds
