@@ -142,6 +142,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 55.5%
+   * - top-route-1
+     - top
+     - 800 um spine, link nets untouched, ECO sizing on the SPEF, on route-5's views; sign-off: setup -0.608, hold +0.067, IR 0.87%, DRC one TM2.bR marker, netlist joins a tie net to scan_out[16]
+     - -0.113
+     - -0.205
+     - +0.045
+     - 0
+     - 0
+     -
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
@@ -190,3 +199,4 @@ Records:
 - ``12_top_clock.rst``: the top's clock branches to the quads and its route.
 - ``13_quad_extracted_timing.rst``: the quad timed and repaired on its routed
   wires, and the SRAMs' early clock branch.
+- ``14_top_route.rst``: the top's first route to GDS and its first whole sign-off run.

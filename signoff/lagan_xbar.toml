@@ -59,6 +59,11 @@ reason = "scan flops are stitched into chains after placement, and scan_out is t
 
 # Lockup latches that the scan stitching puts where a chain changes clock
 [[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register is at most 16 bits wide, so bits 31 to 16 of a write are not read"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan bit for half a period where a chain passes from one clock tree to another"
@@ -69,6 +74,39 @@ scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
 modes = ["func", "bist"]
 reason = "outside reset pins, each released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.bist_done", "u_control.start_acknowledge", "u_control.start_request", "u_control.u_apb_bridge.acknowledge", "u_control.u_apb_bridge.request"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_reset_ctrl.apb_active", "u_control.u_reset_ctrl.core_active", "u_control.u_reset_ctrl.tap_active"]
+reason = "each domain's reset-active flag, released into the other domains through their reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_quad*.bist_fail", "u_quad*.bist_fail_addr"]
+to = ["u_control.u_tap.data_register"]
+reason = "BIST results hold still once the synchronized bist_done is seen, and the TAP captures them only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.reg_write", "u_control.reg_wdata", "u_control.reg_addr"]
+reason = "APB access held in pclk registers while the clk side acts on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.start_mask"]
+to = ["bist_enable"]
+reason = "the TAP's BIST mask holds while the clk side loads it on the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_bridge.held_error", "u_control.u_apb_bridge.held_rdata"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "read data and error held in clk registers until pclk sees the synchronized acknowledge"
 
 # Port budgets that the specification leaves to the implementation
 # Link and APB ports keep their functional budgets in shift mode, where the clocks are slower.

@@ -512,6 +512,14 @@ for plan in plans:
     port_out = plan["port_out"]
     old = port_out.getNet()
     port_out.disconnect()
+    # Rename a tie net that keeps other ports after the scan output leaves it
+    # Synthesis ties constant outputs to the scan outputs' net, which keeps the port's name. The
+    # netlist writer then joins that port to every other port on the net (apb_prdata[16] to
+    # scan_out[16] at the top), which sign-off's equivalence check found.
+    if old is not None and old.getName() == port_out.getName():
+        others = [port.getName() for port in old.getBTerms() if not port.getName().startswith("scan_out")]
+        if others:
+            old.rename(f"tie_{plan['bit']}_net")
     if old is not None and not list(old.getBTerms()):
         loads = [pin for pin in old.getITerms() if not pin.isOutputSignal()]
         if not loads:
