@@ -88,3 +88,54 @@ the worst func path ends at a crossbar output register
 (aspect 1.35, channels 34.9 um, keep-out clear), and
 ``scripts/check_hold_area.py`` counted 164 hold buffers, 0.31% of the top's
 387,607 um2 of cells.
+
+Sign-off
+--------
+
+``signoff run signoff/lagan_xbar.toml`` ran whole on top-route-1 in about 30
+minutes at ``-j 12``. It passed 19 checks, among them LVS, antenna, routing,
+gate-level simulation, power (339.2 mW at the typical corner in the sustained
+workload) and static IR drop (0.872% on VDD and 0.804% on VSS against 1.0%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Miss
+   * - equiv, rtl, structure
+     - ``apb_prdata[31:16]`` and the register ``bist_enable[6]`` differ from
+       the synthesized netlist and the RTL, and ``apb_prdata[16]`` has drivers
+       that can fight
+   * - crossings
+     - 621 crossings without a ``[[crossing]]`` entry
+   * - drc
+     - one TM2.bR marker, 4.36 um between a signal wire on TopMetal2 and the
+       10 um VSS strap at y = 1,043 um
+   * - slack
+     - setup -0.608 ns at the slow corner, ``al_output_source[30]`` to
+       ``quad_xb_out_data[258]``, 74 of 4,712 endpoints; hold passes
+   * - clocks
+     - clock-pin slew 240.8 ps against 150 ps on 18 pins of the ``tck`` and
+       ``pclk`` trees
+   * - electrical
+     - 16 capacitance misses, the ``pclk`` root driving 16 sinks, and 1,303
+       ports without a port buffer
+   * - constrained, exceptions
+     - shift-mode crossings into D pins carried false paths but no bound, and
+       one of those false paths matched no path
+
+The equivalence misses came from the scan stitching. Synthesis ties the constant
+outputs ``apb_prdata[31:16]`` to the tie net of the scan outputs, which keeps the
+name ``scan_out[16]``. The stitching moved the port ``scan_out[16]`` to the chain's
+last flop but left the net's name, and the netlist writer then joined the two
+ports by name (``assign apb_prdata[16] = scan_out[16]``). The same fault failed
+``make signoff-scan-shift-top`` on chain 16 (641 of 1,360 bits wrong) and stopped
+the BIST netlist simulation at compile time (``scan_out`` with two drivers). The
+stitching now renames such a net. With the crossings listed, a run of
+``--only crossings,structure`` on the same layout left only the 10 crossings
+that the joined net makes.
+
+The second route (top-route-2) carries these fixes. The capacitance, port
+buffer, clock slew and setup misses need work in the top's flow and are in
+``signoff/pending``.
