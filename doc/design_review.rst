@@ -76,8 +76,8 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - serious
      - Power assumed at 250 mW. TopMetal2 straps sized for the whole block,
        with the ring's drop in the top's 1.0%.
-     - Signoff ir at both levels (route-5 0.038%, top-route-1 0.872%); IR drop
-       in BIST not yet run
+     - Signoff ir at both levels (route-5 0.038%, top-route-1 0.872%), IR drop
+       in BIST (top-route-2, 0.774%)
    * - DR-9
      - Busy inputs mark an output as contended, so its holder releases it
        after every packet and wins it back about ten cycles later.

@@ -139,3 +139,19 @@ that the joined net makes.
 The second route (top-route-2) carries these fixes. The capacitance, port
 buffer, clock slew and setup misses need work in the top's flow and are in
 ``signoff/pending``.
+
+IR drop in BIST
+---------------
+
+``signoff run signoff/lagan_xbar_bist.toml --only bench,power,ir`` on
+top-route-2 took the activity of ``+test=tap_bist`` between its BIST start and
+end figures:
+
+.. code-block:: text
+
+   power total 324.1 mW on the run test=tap_bist, mode func, corner typ_1p20V_25C
+   ir drop/VDD 0.77425 % (at most 1), 9.29 mV at quad_clock_west (1800.72, 1470.93)
+   ir drop/VSS 0.72458 % (at most 1), 8.7 mV at quad_clock_west (1800.72, 1473.81)
+
+Each quad counts with the 78.05 mW of its own workload run, not its BIST
+activity, so the quads' share is an estimate.

@@ -26,6 +26,7 @@ since and not yet signed off. The records in `runs/` give causes and fixes.
 | Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-5 |
 | Power, typical corner, sustained workload | about 250 mW assumed | 339.2 mW (each quad 78.1 mW) | sign-off on top-route-1 |
 | Static IR drop | quad 0.6%, top 1.0% | quad 0.038%, top 0.872% | sign-off on route-5 and top-route-1 |
+| Static IR drop in BIST | top 1.0% | 0.774% on VDD at 324.1 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-2 |
 | Quad utilization | 53% | 55.5% after routing | `scripts/check_floorplan.py` on route-5 |
 | Hold-buffer area | under 10% of cell area | quad 0.41%, top 0.31% | `scripts/check_hold_area.py` on route-5 and top-route-1 |
 | DRC, LVS, antenna, routing | clean | quad clean; top LVS, antenna and routing clean, one TM2.bR marker | sign-off on route-5 and top-route-1 |
@@ -72,7 +73,7 @@ top needs a wider spine than that (800 um, `runs/14_top_route.rst`), which on th
   shift-mode constraints; it has not been signed off. Its netlist must pass equivalence, the scan
   shift of chain 16 and the BIST netlist simulation, which failed on top-route-1 for the same cause.
 - Flat timing across both levels (`make signoff-flat-timing`) and `make signoff` as a whole have not
-  run on these layouts. IR drop in BIST (`signoff/lagan_xbar_bist.toml`) has not run.
+  run on these layouts. The BIST variant ran only its bench, power and IR checks.
 - The top's setup misses on the crossbar registers, its clock-pin slew on the `tck` and `pclk` trees
   and its capacitance misses are open. The quad's SRAM read-data outputs carry up to 85.6 fF against
   64 fF.
