@@ -1,4 +1,24 @@
 name,figure,value
+lagan_xbar,bench_bist_end_ns,74713.1
+lagan_xbar,bench_bist_start_ns,31614.1
+lagan_xbar,bench_cycles,2114
+lagan_xbar,bench_head_latency_cycles,10
+lagan_xbar,bench_workload_beats_per_cycle,16
+lagan_xbar,bench_workload_window_end_ns,13952
+lagan_xbar,bench_workload_window_start_ns,2912
+lagan_xbar,cell_area_um2,387607
+lagan_xbar,core_area_um2,1.11288e+07
+lagan_xbar,die_area_um2,1.17545e+07
+lagan_xbar,excepted_endpoints,1462
+lagan_xbar,exceptions,6
+lagan_xbar,hold_slack_ns,0.066794
+lagan_xbar,max_delays_ns,48
+lagan_xbar,period_ns,8
+lagan_xbar,power_mw,339.191
+lagan_xbar,setup_slack_ns,-0.608404
+lagan_xbar,synth_cells,32579
+lagan_xbar,timed_endpoints,25892
+lagan_xbar,wire_length_um,3.81914e+06
 xbar_quad,bench_bist_end_ns,74713.1
 xbar_quad,bench_bist_start_ns,31614.1
 xbar_quad,bench_cycles,2114

@@ -13,9 +13,8 @@ register bridge, the TAP and the BIST controller.
 
 The design is **not signed off**. Both levels have been routed to GDS and run through `signoff run`
 as a whole. The quad (run route-5) passes 27 checks, DRC and LVS among them, and is open on slack
-and electrical (`SIGNOFF OPEN`). The top (run top-route-1) passes 19 checks, LVS, power and IR drop
-among them, and fails on the items listed in `signoff/pending`, most of them mended in the flow
-since and not yet signed off. The records in `runs/` give causes and fixes.
+and electrical (`SIGNOFF OPEN`). The top (run top-route-2) passes 18 checks, LVS, equivalence, crossings, power and IR drop
+among them, and is open or failing on the items listed in `signoff/pending`. The records in `runs/` give causes and fixes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +36,9 @@ since and not yet signed off. The records in `runs/` give causes and fixes.
 | Channel between north and south quads | at most 40 um | 34.9 um | floorplan check on top-route-1 |
 | Aspect ratio, quad and top | 1.1 and 1.3 | 1.10 and 1.35 | floorplan check on route-5 and top-route-1 |
 | Scan chains, balance within 5% at each level | 20 chains | quad 1,528 / 1,527 (0.07%), top 369 / 368 (0.27%), 3 lockup latches | `scan.rpt` of route-5 and top-route-1 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 19 of 20 (chain 16 fails, see `signoff/pending`) | `make signoff-scan-shift-quad` on route-5, `-top` on top-route-1 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad` on route-5, `-top` on top-route-2 |
+| BIST through the TAP on the final netlists, fault-free and with a planted fault | both pass | 2 of 2 | `make signoff-bist-netlist` on top-route-2 |
+| No unknown control output after reset (four-state) | none | 9 of 9 checks pass | `make signoff-reset-x` on top-route-2 |
 | Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 87% and 80% | sign-off on route-5 and top-route-1 |
 | Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | `runs/10_coverage.rst`, sign-off coverage |
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 37,011, top 25,348 without synthesis buffers | synthesis in route-5 and top-route-1 |
@@ -69,9 +70,8 @@ top needs a wider spine than that (800 um, `runs/14_top_route.rst`), which on th
   it is in the top's ECO but not yet in the quad's.
 - The scan stitching joins the first and last flops of some quad chains straight to their scan
   ports, which sign-off's port-buffer check finds, and the top buffers none of its ports.
-- The top's second route (top-route-2) carries the fixes of the stitching, crossings and
-  shift-mode constraints; it has not been signed off. Its netlist must pass equivalence, the scan
-  shift of chain 16 and the BIST netlist simulation, which failed on top-route-1 for the same cause.
+- The top's shift-mode bound on crossings into D pins (40 ns) exceeds the locked 8 ns limit on
+  set_max_delay, and its constant outputs apb_prdata[31:16] need an entry under [[allow]].
 - Flat timing across both levels (`make signoff-flat-timing`) and `make signoff` as a whole have not
   run on these layouts. The BIST variant ran only its bench, power and IR checks.
 - The top's setup misses on the crossbar registers, its clock-pin slew on the `tck` and `pclk` trees
