@@ -155,3 +155,17 @@ end figures:
 
 Each quad counts with the 78.05 mW of its own workload run, not its BIST
 activity, so the quads' share is an estimate.
+
+Second route
+------------
+
+top-route-2 (commit dbc1a50) rebuilt the top from its floorplan with the
+stitching's tie-net fix and the new constraints. Placement, routing and the
+flow's timing came out as in top-route-1 (func setup WNS -0.113 ns, shift
++12.587 ns). ``signoff run`` passed 18 checks, now with equivalence to the
+synthesized netlist and the RTL, crossings, constraints and exceptions among
+them; ``make signoff-scan-shift-top`` passed all 20 chains,
+``make signoff-bist-netlist`` both the fault-free and the planted-fault run, and
+``make signoff-reset-x`` its 9 checks. The sdc check now fails on the shift-mode
+bound of 40 ns, above the locked 8 ns limit on set_max_delay, and the structure
+check asks for the constant outputs ``apb_prdata[31:16]`` to be listed.

@@ -151,6 +151,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      -
+   * - top-route-2
+     - top
+     - top-route-1 with the stitching's tie-net fix and the shift-mode crossing bounds; sign-off: equivalence, crossings and constraints pass, setup -0.608, sdc fails on the 40 ns bound
+     - -0.113
+     - -0.205
+     - +0.045
+     - 0
+     - 0
+     -
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
