@@ -20,7 +20,19 @@ set source $::env(FLOW_ABSTRACT_SOURCE)
 read_db $stage_dir/$source.odb
 set_wire_parasitics
 set ::clock_tree_built 1
+
+# Read the constraints without their driving cells, or every arc and the insertion delay would count
+# the clock port's driver
+# OpenSTA keeps a driving cell after set_drive 0, which the views of route-5 and earlier relied on.
+# With the SDC's sg13g2_buf_2 on the clock port the insertion read 2.169 ns at the slow corner
+# (route-5), 1.775 ns without it in sta on sign-off's parasitics. The top's tree balanced its
+# registers to the first, and flat timing of top-route-2 then found the quads' registers at a mean
+# of 2.90 to 2.99 ns and the top's at 3.64 ns: at the top a sg13g2_buf_16 drives the quad's clock pin.
+rename ::set_driving_cell ::flow_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_constraints func
+rename ::set_driving_cell {}
+rename ::flow_set_driving_cell ::set_driving_cell
 stage_parasitics $source
 
 # Record the mean clock arrival at the quad's registers, for the top's early branches
@@ -29,9 +41,6 @@ set fh [open $views/xbar_quad_insertion_$corner.txt w]
 puts $fh [format "%.4f" $insertion]
 close $fh
 log "mean clock arrival at the quad's registers [format %.3f $insertion] ns ($corner corner, $source)"
-
-# Take the drivers off the inputs, or every arc would count the clock port's driver
-set_drive 0 [all_inputs]
 
 # Write Liberty, marked as an estimate
 set model $views/xbar_quad_$corner.lib
