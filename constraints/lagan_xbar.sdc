@@ -130,15 +130,16 @@ if {$mode ne "shift"} {
 
 # Shift mode holds scan_en at 1, so every scan flop takes SCD and never samples D. The crossings into
 # D pins then carry no data, and their checks would only measure the clk tree's 3 ns of extra latency,
-# which lines it up with the quads. They are bounded by one shift period without the clock latency
-# and carry no hold check. Scan data between clocks still passes through SCD pins and the lockup
-# latches, which stay timed.
+# which lines it up with the quads. They keep the functional modes' bound of one core clock period,
+# 8 ns without the clock latency, which is also the longest set_max_delay that the specification
+# allows, and carry no hold check. Scan data between clocks still passes through SCD pins and the
+# lockup latches, which stay timed.
 if {$mode eq "shift"} {
   set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
     -filter "lib_pin_name == D"]
   if {[llength $scan_flop_data]} {
     foreach {from to} {clk pclk pclk clk clk tck tck clk} {
-      set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $from] -through $scan_flop_data \
+      set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -through $scan_flop_data \
         -to [get_clocks $to]
       set_false_path -hold -from [get_clocks $from] -through $scan_flop_data -to [get_clocks $to]
     }

@@ -64,6 +64,10 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
 reason = "every register is at most 16 bits wide, so bits 31 to 16 of a write are not read"
 
 [[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 31 to 16 of read data carry only the 32-bit ID value, and these ten are 0 in it, so synthesis ties them; the six bits that are 1 in the ID come from a register"
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan bit for half a period where a chain passes from one clock tree to another"
