@@ -532,6 +532,50 @@ for plan in plans:
     scan_names.add(net.getName())
 log(f"stitched {len(plans)} chains with {len(latches)} lockup latches")
 
+
+# Put a buffer at each scan port, as at every other port
+# The placement stage buffers the ports that the logic reads or drives, and the scan ports have
+# none until now. Without this, a chain joins its port straight to a flop: sign-off's electrical
+# check found scan_in[3], scan_out[0] and scan_out[2] of the quad so, where repair had added no buffer.
+def port_buffer(bterm, direction, bit):
+    net = bterm.getNet()
+    if net is None:
+        fail(f"{bterm.getName()} has no net")
+    name = f"scan_port_{direction}_{bit}"
+    buffer = odb.dbInst_create(block, port_buffer_master, name)
+    inner = odb.dbNet_create(block, name + "_net")
+    if direction == "in":
+        for pin in list(net.getITerms()):
+            pin.disconnect()
+            pin.connect(inner)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(inner)
+    else:
+        bterm.disconnect()
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(inner)
+        bterm.connect(inner)
+    scan_names.update((net.getName(), inner.getName()))
+    box = bterm.getBBox()
+    core = block.getCoreArea()
+    width = port_buffer_master.getWidth()
+    height = port_buffer_master.getHeight()
+    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - width)
+    y = min(max((box.yMin() + box.yMax()) // 2, core.yMin()), core.yMax() - height)
+    buffer.setOrient("R0")
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+
+
+PORT_BUFFER_MASTER = "sg13g2_buf_2"
+port_buffer_master = database.findMaster(PORT_BUFFER_MASTER)
+if port_buffer_master is None:
+    fail(f"{PORT_BUFFER_MASTER} is not in the cell library")
+for plan in plans:
+    port_buffer(plan["port_in"], "in", plan["bit"])
+    port_buffer(plan["port_out"], "out", plan["bit"])
+log(f"buffered {2 * len(plans)} scan ports")
+
 # Connect supplies
 tcl("global_connect")
 
