@@ -22,7 +22,62 @@ foreach iterm $quad_clock_pins {
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -apply_ndr none
-repair_clock_nets
+
+# Buffer long clock wires, before the quads' branch is built so that only the register trees change
+# In top-route-2 one leaf of the tck tree reached seven registers over 1,000 um (0.30 pF), and its
+# clock pins saw 240 ps of slew at the typical corner, against the 150 ps that sign-off allows.
+repair_clock_nets -max_wire_length 400
+
+# Split every clock driver with more than eight loads, Liberty's fanout limit
+# The tree builder gave the pclk root sixteen loads (clkbuf_0_pclk in top-route-2). Each group of at
+# most eight loads, taken in order of position, gets a buffer of the driver's own kind at its centre,
+# so that every load of the driver gains the same stage.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set per [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+      set name [$inst getName]_split_$group
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+    log "[$inst getName] drove [llength $loads] loads: split into $groups groups"
+    incr split
+  }
+  return $split
+}
+split_clock_fanout 8
+detailed_placement
 
 # Build the quads' own branch: up the spine to the middle, out to each spine edge, then to each pin
 # The branch is a plain buffer H, so that its four ends see the same wire and stages.
