@@ -63,6 +63,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Repair on the extracted wires first, where the block asks for it
+# A step that only resizes keeps every net, so the SPEF times each move.
+if {[file exists [block_file eco_spef.tcl]]} {
+  source [block_file eco_spef.tcl]
+  log "after repair on extracted wires: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+}
+
 # Repair on the global routes
 # With the SPEF loaded, the resizer times each net that it edits with no wire at all (EST-0027): on
 # the routed quad it reported 40 nets repaired and left all 30 slew misses as they were. The global

@@ -114,7 +114,7 @@ $(2)/8_route.odb: $(2)/7_groute.odb
 
 # Repair the last violations on the routed database
 $(2)/eco.digest: flow-force
-	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/$(1)/eco.tcl \
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/$(1)/eco.tcl $(wildcard $(FLOW_REPO)/flow/$(1)/eco_spef.tcl) \
 	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
 $(2)/8_route.spef: $(2)/8_route.odb $(FLOW_REPO)/flow/extract.tcl
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_EXTRACT_STAGE=8_route $(OPENROAD) -threads $(THREADS_$(1)) \

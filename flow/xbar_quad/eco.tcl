@@ -8,3 +8,37 @@
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+
+# Buffer each SRAM read-data output whose load lies far from it
+# Extracted, eight B_DOUT nets loaded their pins with up to 85.6 fF against the SRAM's 64 fF
+# (sign-off run route-5), where the global routes had timed them inside the 40% margin above. Those
+# nets were 300 to 340 um long, with their one load 230 to 320 um from the pin; a repair on the
+# extracted wires found them but inserted one buffer in 24 nets, since it times new nets with no
+# wire. A sg13g2_buf_4 at the pin takes the wire from the SRAM wherever the load is over 150 um
+# away, about 40 fF of wire.
+set far_limit [ord::microns_to_dbu 150]
+set buffered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "no position for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set far 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [$load getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far <= $far_limit} continue
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_dout_buffer_$buffered -net_name sram_dout_buffer_${buffered}_net
+  }
+}
+log "buffered $buffered SRAM read-data outputs whose load lies over 150 um away"
