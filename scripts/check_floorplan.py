@@ -22,6 +22,7 @@ SCAN_CHAINS = {"xbar_quad": 4, "lagan_xbar": 20}
 QUAD_ORIENT = {"u_quad0": "R0", "u_quad1": "MX", "u_quad2": "MY", "u_quad3": "R180"}
 SRAM_ORIENT = ["R0", "MX", "R0", "MX"]
 TOP_LAYER = {"xbar_quad": "Metal5", "lagan_xbar": "TopMetal2"}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 results = []
 
@@ -110,8 +111,15 @@ def check_config(config, level):
         judge("config/read", False, str(error))
         return
     match = re.search(r"^\s*set\s+signal_layers\s+(\w+)-(\w+)", text, re.M)
-    judge("config/top_layer", bool(match) and match.group(2) == TOP_LAYER[level],
-          f"signal layers {match.group(1)} to {match.group(2)}, top target {TOP_LAYER[level]}" if match else "signal_layers is not set")
+    if not match:
+        judge("config/top_layer", False, "signal_layers is not set")
+        return
+    top = match.group(2)
+    if top not in LAYER_ORDER:
+        judge("config/top_layer", False, f"unknown layer {top}")
+        return
+    judge("config/top_layer", LAYER_ORDER.index(top) <= LAYER_ORDER.index(TOP_LAYER[level]),
+          f"signal layers {match.group(1)} to {top}, at most {TOP_LAYER[level]}")
 
 
 def check_quad(block):

@@ -29,7 +29,11 @@ set buffer_block_ports 0
 # The spine's cells fill about a quarter of it, and a lower target spreads the crossbar slices
 # over more of its height.
 set place_density 0.40
-set signal_layers Metal2-TopMetal2
+# Signals stop at TopMetal1, which leaves TopMetal2 to the supply straps
+# The router does not keep TopMetal2's spacing to wide metal (TM2.bR, 5.0 um): in top-route-2 a signal
+# wire ran 4.36 um from a VSS strap. Signals used 0.42% of TopMetal2's global-route capacity there,
+# and none needs to pass over a quad, since every quad pin faces the spine or its own port edge.
+set signal_layers Metal2-TopMetal1
 
 # Paths watched in timing reports
 set watched_paths {
@@ -56,8 +60,8 @@ set tied_low_pins {u_quad*/scan_out*}
 # Metal2 and Metal4 in a band at mid-height of the spine. On the 800 um spine, 0.4 on Metal2 left
 # one overflow and 0.2 none; 0.35 keeps room on Metal2 for the detailed router, which left most of
 # its violations there on the 660 um spine at 0.2.
-set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
-set top_routing_layer TopMetal2
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set top_routing_layer TopMetal1
 
 # Leave setup repair on global routes to the ECO
 # On the top it ran for over ten minutes on one thread without ending its first pass, at the reset
