@@ -112,7 +112,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 log "$rerouted nets changed by the ECO"
 # The detailed router settles the little overflow that the incremental global route may leave
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/eco_congestion.rpt
 set route_args [list -output_drc $stage_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
