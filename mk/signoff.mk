@@ -3,6 +3,8 @@
 SIGNOFF_DIR := $(abspath $(BUILD))/signoff
 SIGNOFF_CHECKS := $(abspath $(BUILD))/checks
 FLAT_TIMING_JOBS ?= 2
+# Extra flags of both sign-off runs: SIGNOFF_FLAGS=--record renews runs/signoff.csv in the same run
+SIGNOFF_FLAGS ?=
 FLAT_TIMING_TIMEOUT ?= 1800
 BIST_NETLIST_TIMEOUT ?= 1800
 
@@ -46,10 +48,10 @@ signoff-layouts:
 
 # Sign-off proper, the quad first because the top's levels check reads its run
 signoff-quad:
-	signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/lagan_xbar.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/lagan_xbar.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Flat timing of both levels with sign-off's netlists and parasitics
 signoff-flat-timing:

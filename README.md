@@ -96,7 +96,7 @@ protocol models (installed by `make model`). The kit is IHP SG13G2 at `$PDK_ROOT
 | `make flow-final-quad`, `make flow-final-top` | each level through scan, clock tree, routing, ECO and GDS |
 | `make handoff` | hand-off views of both levels in `build/flow/handoff` (GDS, netlist, SPEF, SDC, and the quad's LEF and Liberty) |
 | `make flow-routed-pictures` | the routed levels' pictures in `runs/` |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own sign-off scripts |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own sign-off scripts, each item run even after another fails and listed with its result; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run |
 
 `build/` holds every generated file and is never committed. Make it a link to a cache folder if you
 like; a clean checkout starts with it empty.
