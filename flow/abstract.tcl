@@ -3,6 +3,7 @@
 source $::env(FLOW_REPO)/flow/procs.tcl
 source [block_file setup.tcl]
 set corner $::env(FLOW_CORNER)
+set ::flow_corner $corner
 set views $stage_dir/views
 
 # Read one corner alone, so that each view gets its own corner's delays

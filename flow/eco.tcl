@@ -33,7 +33,9 @@ set_dont_use $dont_use_cells
 # Time the routed wires as extracted
 # Extraction drops the router's patches, so it runs in a session of its own and this one reads its SPEF.
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $stage_dir/8_route.spef
+  set copy [corner_spef $stage_dir/8_route.spef $corner]
+  read_spef -corner $corner $copy
+  file delete $copy
 }
 log "before the ECO: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 

@@ -316,6 +316,28 @@ proc add_diode {net x y} {
 # The timer does not take extract_parasitics' results in the same session (report_parasitic_annotation
 # counted every driver unannotated), so the extraction goes through a SPEF that the timer reads
 # back, at each corner that the session defines.
+# Extracted capacitance at each corner, as sign-off reads it
+# The kit's extraction rules are nominal. Sign-off writes the same extraction for each corner and
+# scales its capacitance by *C_UNIT: 1.12 at the slow corner and 0.88 at the fast one.
+set ::flow_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# A copy of a SPEF file with its capacitance scaled for a corner, in the same folder
+proc corner_spef {path corner} {
+  set factor [dict get $::flow_cap_scale $corner]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
+    error "no *C_UNIT line in $path"
+  }
+  set scaled [string map [list $line "*C_UNIT [expr {$value * $factor}] $unit"] $text]
+  set copy [file rootname $path]_$corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $scaled
+  close $channel
+  return $copy
+}
+
 proc stage_parasitics {stage} {
   global platform stage_dir
   set number [scan $stage %d]
@@ -329,10 +351,14 @@ proc stage_parasitics {stage} {
     write_spef $spef
     if {[info exists ::flow_corners]} {
       foreach corner $::flow_corners {
-        read_spef -corner $corner $spef
+        set copy [corner_spef $spef $corner]
+        read_spef -corner $corner $copy
+        file delete $copy
       }
     } else {
-      read_spef $spef
+      set copy [corner_spef $spef $::flow_corner]
+      read_spef $copy
+      file delete $copy
     }
     file delete $spef
     set unannotated [unannotated_drivers]

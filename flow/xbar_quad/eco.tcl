@@ -42,3 +42,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 log "buffered $buffered SRAM read-data outputs whose load lies over 150 um away"
+
+# Size up on the extracted wires, with sign-off's capacitance at each corner
+# Resizing keeps every net, so the SPEF times each move; new nets have no wire there. On route-5's
+# quad, sizing on the SPEF took the flow's setup slack from -0.304 to +0.093 ns. Sized ahead of the
+# repairs on global routes, a route-6 trial stopped with RSZ-0074, as the routes restored from the
+# guides no longer reached the resized cells' pins; so it comes last, as in the top's ECO. The
+# margin is 0.1 ns: at 0.3 ns the incremental global route of route-6 finished congested and the
+# detailed route stopped with DRT-0352.
+foreach corner {slow typ fast} {
+  set copy [corner_spef $stage_dir/8_route.spef $corner]
+  read_spef -corner $corner $copy
+  file delete $copy
+}
+log "on extracted wires: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+log "after sizing on extracted wires: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
