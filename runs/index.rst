@@ -160,6 +160,24 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      -
+   * - route-6
+     - quad
+     - scan port buffers, SRAM read-data buffers, ECO sizing on the SPEF (margin 0.1 ns; 0.3 ns congested the ECO's route twice, DRT-0352); flow at nominal capacitance; sign-off: setup -0.468, hold +0.024, one slew miss, no capacitance miss
+     - +0.047
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 55.6%
+   * - route-7
+     - quad
+     - route-6's routed quad, ECO and reports with sign-off's capacitance at each corner (1.12 slow, 0.88 fast), sizing last; sign-off: setup -0.127, hold +0.064, one slew miss
+     - -0.127
+     - -0.856
+     - +0.064
+     - 0
+     - 0
+     - 55.7%
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
@@ -209,3 +227,6 @@ Records:
 - ``13_quad_extracted_timing.rst``: the quad timed and repaired on its routed
   wires, and the SRAMs' early clock branch.
 - ``14_top_route.rst``: the top's first route to GDS and its first whole sign-off run.
+- ``15_flat_timing_and_corner_parasitics.rst``: the first flat timing run, the
+  quad's views without the driving cell, and the quad's ECO at sign-off's
+  capacitance (route-6, route-7).
