@@ -52,23 +52,23 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - serious
      - The test-mode reset bypass sits after every reset flop that drives
        other logic.
-     - Scan shift simulation (quad route-5, 4 of 4 chains; top-route-1 failed
-       chain 16 on a stitching fault, ``signoff/pending``)
+     - Scan shift simulation in ``make signoff`` (route-7, 4 of 4 chains;
+       top-route-4, 20 of 20)
    * - DR-6
      - The falling-edge TDO flop follows a rising-edge flop on its chain with no
        latch, so one bit is lost and the chain is one short.
      - serious
      - A lockup latch also at every change of clock edge.
-     - Scan shift simulation (route-5, top-route-1), ``+test=tap_bist``
-       (``SCAN_INFO``)
+     - Scan shift simulation in ``make signoff`` (route-7, top-route-4),
+       ``+test=tap_bist`` (``SCAN_INFO``)
    * - DR-7
      - The macro has no timing arc from its BIST clock pins to the data
        outputs, so a BIST read clocked there is untimed.
      - serious
      - BIST clock pins on the functional clock net. BIST reads are timed
        through the ``CLK`` to ``DOUT`` arc.
-     - Signoff timing, bist mode (route-5, top-route-1). ``+test=tap_bist`` on
-       the final netlist: not yet passed (top-route-1 failed to compile).
+     - Signoff timing, bist mode (route-7, top-route-4). BIST through the TAP
+       on the final netlists, fault-free and planted (top-route-4, 2 of 2).
    * - DR-8
      - Power was assumed at 150 mW with straps sized for the spine alone. The
        SRAMs take about 120 mW, the quads draw through the same straps, and
@@ -76,7 +76,7 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - serious
      - Power assumed at 250 mW. TopMetal2 straps sized for the whole block,
        with the ring's drop in the top's 1.0%.
-     - Signoff ir at both levels (route-5 0.038%, top-route-1 0.872%), IR drop
+     - Signoff ir at both levels (route-7 0.039%, top-route-4 0.859%), IR drop
        in BIST (top-route-2, 0.774%)
    * - DR-9
      - Busy inputs mark an output as contended, so its holder releases it
@@ -111,17 +111,18 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - minor
      - TAP budgets per mode. TDO timed from its launching falling edge, with
        the reason in the constraints.
-     - Signoff sdc, signoff timing, shift mode (route-5, top-route-1)
+     - Signoff sdc, signoff timing, shift mode (route-7, top-route-4)
    * - DR-14
      - The allocator stage budget of 7.76 ns ignores the 5% derate.
      - minor
      - Budget of about 7.2 ns per iteration.
-     - Signoff timing, func mode (top-route-1: -0.608 ns, open)
+     - Signoff timing, func mode (top-route-4: -0.620 ns on the crossbar,
+       open)
    * - DR-15
      - The north side of the ring and the northern straps cross the keep-out.
      - minor
      - Ring opened at the keep-out, straps stopped at its edges.
-     - Floorplan check (top-route-1)
+     - Floorplan check (top-route-4)
    * - DR-16
      - A waiting input requests several outputs. When a chaining holder
        releases its first choice, it is matched elsewhere and the holder wins
@@ -161,4 +162,4 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - serious
      - ``u_quad1`` placed MX and ``u_quad3`` R180, with their local port
        numbering reversed so link pins stay in port order.
-     - Floorplan check (top-route-1), ``+test=workload``
+     - Floorplan check (top-route-4), ``+test=workload``

@@ -178,6 +178,24 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 55.7%
+   * - top-route-3
+     - top
+     - route-6's views without the driving cell; 8 ns shift bound, clock wires buffered and pclk root split, signals off TopMetal2; ECO at nominal capacitance, reports at sign-off's; sign-off checks alone: structure, sdc, drc pass, clocks open on port skew
+     - -1.601
+     - -16.096
+     - +0.008
+     - 0
+     - 0
+     -
+   * - top-route-4
+     - top
+     - top-route-3's changes on route-7's views, every corner at sign-off's capacitance; make signoff: OPEN, 27 passed, setup -0.620, output hold -0.041, IR 0.859% at 340.0 mW, DRC clean
+     - -0.620
+     - -2.315
+     - +0.047
+     - 0
+     - 0
+     -
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
@@ -230,3 +248,7 @@ Records:
 - ``15_flat_timing_and_corner_parasitics.rst``: the first flat timing run, the
   quad's views without the driving cell, and the quad's ECO at sign-off's
   capacitance (route-6, route-7).
+- ``16_top_route_4.rst``: the top's fixes after top-route-2, top-route-3 and
+  top-route-4, and what is left on the crossbar.
+- ``17_make_signoff.rst``: the first ``make signoff`` run as a whole, on route-7
+  and top-route-4.

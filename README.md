@@ -11,37 +11,45 @@ register bridge, the TAP and the BIST controller.
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS and run through `signoff run`
-as a whole. The quad (run route-5) passes 27 checks, DRC and LVS among them, and is open on slack
-and electrical (`SIGNOFF OPEN`). The top (run top-route-2) passes 18 checks, LVS, equivalence, crossings, power and IR drop
-among them, and is open or failing on the items listed in `signoff/pending`. The records in `runs/` give causes and fixes.
+The design is **not signed off**. Both levels are routed to GDS, and `make signoff` has run as a
+whole on them (`runs/17_make_signoff.rst`): both `signoff run`s end `SIGNOFF OPEN` with every miss
+listed in `signoff/pending`, and two of the project's own checks fail (flat timing and the top's
+clock report). The quad (run route-7) passes 26 checks and is open on slack and electrical. The top
+(run top-route-4) passes 27 checks, DRC, LVS, equivalence, crossings, constraints, clocks, power and
+IR drop among them, and is open on slack, electrical and levels. The records in `runs/` give causes
+and fixes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -0.491 ns (37 endpoints), top -0.608 ns (74 endpoints) | sign-off on route-5 and top-route-1 |
-| Hold slack, every corner | 0 ns | quad +0.021 ns, top +0.067 ns | sign-off on route-5 and top-route-1 |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.65 ns, top +12.59 ns (flow's extraction) | route-5, top-route-1 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-5 |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-5 |
-| Power, typical corner, sustained workload | about 250 mW assumed | 339.2 mW (each quad 78.1 mW) | sign-off on top-route-1 |
-| Static IR drop | quad 0.6%, top 1.0% | quad 0.038%, top 0.872% | sign-off on route-5 and top-route-1 |
-| Static IR drop in BIST | top 1.0% | 0.774% on VDD at 324.1 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-2 |
-| Quad utilization | 53% | 55.5% after routing | `scripts/check_floorplan.py` on route-5 |
-| Hold-buffer area | under 10% of cell area | quad 0.41%, top 0.31% | `scripts/check_hold_area.py` on route-5 and top-route-1 |
-| DRC, LVS, antenna, routing | clean | quad clean; top LVS, antenna and routing clean, one TM2.bR marker | sign-off on route-5 and top-route-1 |
-| Slew, capacitance, fanout | Liberty's | quad 0 slew and 8 capacitance misses; top 16 capacitance misses and one fanout miss | sign-off on route-5 and top-route-1 |
-| Clock skew and insertion, typical corner | (reported) | quad 0.274 ns skew, 1.397 ns mean; top 0.293 ns skew, 2.253 ns mean | `scripts/clock_report.py` on route-5 and top-route-1 |
-| SRAM clock lead in the quad, typical corner | about 0.5 ns | 0.52 to 0.55 ns | `scripts/clock_report.py` on route-5 |
-| Quad registers against top registers, typical corner | same latency | -0.07 to -0.14 ns | `scripts/clock_report.py` on top-route-1 |
-| Channel between north and south quads | at most 40 um | 34.9 um | floorplan check on top-route-1 |
-| Aspect ratio, quad and top | 1.1 and 1.3 | 1.10 and 1.35 | floorplan check on route-5 and top-route-1 |
-| Scan chains, balance within 5% at each level | 20 chains | quad 1,528 / 1,527 (0.07%), top 369 / 368 (0.27%), 3 lockup latches | `scan.rpt` of route-5 and top-route-1 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad` on route-5, `-top` on top-route-2 |
-| BIST through the TAP on the final netlists, fault-free and with a planted fault | both pass | 2 of 2 | `make signoff-bist-netlist` on top-route-2 |
-| No unknown control output after reset (four-state) | none | 9 of 9 checks pass | `make signoff-reset-x` on top-route-2 |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 87% and 80% | sign-off on route-5 and top-route-1 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -0.127 ns (16 endpoints), top -0.620 ns (18 endpoints, crossbar) | sign-off on route-7 and top-route-4 |
+| Hold slack, every corner | 0 ns | quad +0.064 ns; top -0.041 ns at the slow corner on 8 link outputs, +0.023 ns at fast | sign-off on route-7 and top-route-4 |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.67 ns, top +0.709 ns (crossings into D pins bounded by 8 ns) | sign-off on route-7 and top-route-4 |
+| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup -0.620 ns (slow), hold -0.043 ns (fast, link inputs into quad registers) | `make signoff-flat-timing` on route-7 and top-route-4 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-7 and top-route-4 |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-7 and top-route-4 |
+| Power, typical corner, sustained workload | about 250 mW assumed | 340.0 mW (each quad 78.1 mW) | sign-off on top-route-4 and route-7 |
+| Static IR drop | quad 0.6%, top 1.0% | quad 0.039%, top 0.859% | sign-off on route-7 and top-route-4 |
+| Static IR drop in BIST | top 1.0% | 0.774% on VDD at 324.1 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-2; not rerun on top-route-4 |
+| Quad utilization | 53% | 55.7% after routing (sign-off), 55.5% by the floorplan check's count | route-7 |
+| Hold-buffer area | under 10% of cell area | quad 0.48%, top 0.09% | `make signoff-hold-quad`, `-top` on route-7 and top-route-4 |
+| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-7 and top-route-4 |
+| Slew, capacitance, fanout | Liberty's | quad one slew miss (SRAM address pin); top 7 slew and 17 capacitance misses on crossbar nets | sign-off on route-7 and top-route-4 |
+| Port buffers | at every port | quad all; top none at 1,300 ports beside the quads | sign-off on route-7 and top-route-4 |
+| Clock skew and insertion, typical corner | (reported) | quad 0.285 ns skew, 1.373 ns mean; top 0.367 ns skew, 2.121 ns mean | `scripts/clock_report.py` on route-7 and top-route-4 |
+| SRAM clock lead in the quad, typical corner | about 0.5 ns | 0.541 to 0.557 ns | `scripts/clock_report.py` on route-7 |
+| Quad registers against top registers, typical corner | within 0.25 ns | -0.205 to -0.301 ns (u_quad0 and u_quad1 fail) | `scripts/clock_report.py` on top-route-4 |
+| Channel between north and south quads | at most 40 um | 34.9 um | floorplan check on top-route-4 |
+| Aspect ratio, quad and top | 1.1 and 1.3 | 1.10 and 1.35 | floorplan check on route-7 and top-route-4 |
+| Scan chains, balance within 5% at each level | 20 chains | quad 1,528 / 1,527 (0.07%), top 369 / 368 (0.27%) | `scan.rpt` of route-7 and top-route-4 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-7 and top-route-4 |
+| BIST through the TAP on the final netlists, fault-free and with a planted fault | both pass | 2 of 2 | `make signoff-bist-netlist` on top-route-4 |
+| No unknown control output after reset (four-state) | none | 9 of 9 checks pass | `make signoff-reset-x` on top-route-4 |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 86.7% and 80% | sign-off on route-7 and top-route-4 |
 | Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | `runs/10_coverage.rst`, sign-off coverage |
-| Cells | quad 28,000, top 34,000 (ceilings) | quad 37,011, top 25,348 without synthesis buffers | synthesis in route-5 and top-route-1 |
+| Cells | quad 28,000, top 34,000 (ceilings) | quad 37,005, top 25,346 without synthesis buffers | sign-off on route-7 and top-route-4 |
+
+The flow's timing after routing now reads the extraction with sign-off's capacitance at each corner,
+and its figures equal sign-off's on route-7 and top-route-4.
 
 Figures from the flow's own extraction are marked as such; the others are sign-off's.
 
@@ -56,6 +64,9 @@ report, a review row or a failing test.
 | `xbar_quad` | 47,937 cells, 806,523 um2 | four SRAMs, 385,067 um2 | route-5 final database |
 | `lagan_xbar` | 36,126 cells, 387,607 um2 | four quads, 8,735,800 um2 | top-route-1 final database |
 
+The final databases of route-7 and top-route-4 hold 807,486 um2 and 389,221 um2 of standard cells
+(sign-off's cell area).
+
 At 53% utilization and 1.1 to 1, the quad's 1,191,590 um2 give a core of 1,573 by 1,430 um and,
 with the row margins, a die of 1,583 by 1,445 um. Four such quads, 45 um ring margins, a 40 um
 channel and a 1.3 aspect ratio give a top of 3,925 by 3,020 um, with a spine of 669 um. The routed
@@ -64,19 +75,21 @@ top needs a wider spine than that (800 um, `runs/14_top_route.rst`), which on th
 
 ## Open items
 
-- The quad's setup misses come from repairs on global routes, which time the routed quad about
-  0.4 ns better than its extraction. A trial ECO that sizes cells on the extracted wires first
-  reached +0.093 ns on the same database (flow's extraction, `runs/13_quad_extracted_timing.rst`);
-  it is in the top's ECO but not yet in the quad's.
-- The scan stitching joins the first and last flops of some quad chains straight to their scan
-  ports, which sign-off's port-buffer check finds, and the top buffers none of its ports.
-- The top's shift-mode bound on crossings into D pins (40 ns) exceeds the locked 8 ns limit on
-  set_max_delay, and its constant outputs apb_prdata[31:16] need an entry under [[allow]].
-- Flat timing across both levels (`make signoff-flat-timing`) and `make signoff` as a whole have not
-  run on these layouts. The BIST variant ran only its bench, power and IR checks.
-- The top's setup misses on the crossbar registers, its clock-pin slew on the `tck` and `pclk` trees
-  and its capacitance misses are open. The quad's SRAM read-data outputs carry up to 85.6 fF against
-  64 fF.
+- Top setup on the crossbar (-0.620 ns): placement buffers the allocator's select fanout into chains
+  of sg13g2_buf_1, and the top's ECO only resizes cells; its sizing also stalls on the quads' reset
+  pins as the flow's own mode times them (`runs/16_top_route_4.rst`).
+- The top's tree balances the quads against the top's registers at placement; routed, the quads'
+  registers lead by 0.20 to 0.30 ns at typical. From this come the top's output hold misses (-0.041 ns
+  at the slow corner), the flat hold misses on link inputs (-0.043 ns at the fast corner) and the
+  clock report's two failing quad offsets (`runs/17_make_signoff.rst`).
+- Quad setup (-0.127 ns, 16 endpoints): the ECO's sizing margin is held to 0.1 ns, since 0.3 ns left its
+  incremental global route congested (`runs/15_flat_timing_and_corner_parasitics.rst`).
+- The top buffers none of its 1,300 ports beside the quads; the quad's utilization is 55.7% against
+  53%; one SRAM address pin of the quad misses slew by 43 ps.
+- The BIST variant of the top's sign-off ran only its bench, power and IR checks, on top-route-2.
+- `make signoff` ran on a build whose layouts were already up to date, not from a clean checkout;
+  route-7's ECO ran in a session of its own from route-6's routed database and was placed into the
+  build (`runs/15_flat_timing_and_corner_parasitics.rst`).
 - The bench never overrides `ALLOC_ITERS`, so two and three iterations were run only with the default
   edited in a private copy.
 
