@@ -77,7 +77,7 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - Power assumed at 250 mW. TopMetal2 straps sized for the whole block,
        with the ring's drop in the top's 1.0%.
      - Signoff ir at both levels (route-7 0.039%, top-route-4 0.859%), IR drop
-       in BIST (top-route-2, 0.774%)
+       in BIST (top-route-4, 0.775%)
    * - DR-9
      - Busy inputs mark an output as contended, so its holder releases it
        after every packet and wins it back about ten cycles later.

@@ -29,7 +29,7 @@ and fixes.
 | Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-7 and top-route-4 |
 | Power, typical corner, sustained workload | about 250 mW assumed | 340.0 mW (each quad 78.1 mW) | sign-off on top-route-4 and route-7 |
 | Static IR drop | quad 0.6%, top 1.0% | quad 0.039%, top 0.859% | sign-off on route-7 and top-route-4 |
-| Static IR drop in BIST | top 1.0% | 0.774% on VDD at 324.1 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-2; not rerun on top-route-4 |
+| Static IR drop in BIST | top 1.0% | 0.775% at 324.7 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-4 |
 | Quad utilization | 53% | 55.7% after routing (sign-off), 55.5% by the floorplan check's count | route-7 |
 | Hold-buffer area | under 10% of cell area | quad 0.48%, top 0.09% | `make signoff-hold-quad`, `-top` on route-7 and top-route-4 |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-7 and top-route-4 |
@@ -86,7 +86,7 @@ top needs a wider spine than that (800 um, `runs/14_top_route.rst`), which on th
   incremental global route congested (`runs/15_flat_timing_and_corner_parasitics.rst`).
 - The top buffers none of its 1,300 ports beside the quads; the quad's utilization is 55.7% against
   53%; one SRAM address pin of the quad misses slew by 43 ps.
-- The BIST variant of the top's sign-off ran only its bench, power and IR checks, on top-route-2.
+- The BIST variant of the top's sign-off ran only its bench, power and IR checks (top-route-4).
 - `make signoff` ran on a build whose layouts were already up to date, not from a clean checkout;
   route-7's ECO ran in a session of its own from route-6's routed database and was placed into the
   build (`runs/15_flat_timing_and_corner_parasitics.rst`).
