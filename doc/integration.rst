@@ -1,12 +1,30 @@
 Lagan-XBAR integration notes
 ============================
 
-Lagan-XBAR is delivered as a hard block, ``lagan_xbar``, of about 3,110 by
-2,390 um with the four ``xbar_quad`` partitions inside it. It sits between the
-16 link layers of the switch chip, which resolve the routes, and the chip's
-configuration and test buses. The behavior at every port is specified in the
-Lagan-XBAR interface document. These notes cover what you must provide around
-the block and how to place it.
+Lagan-XBAR is delivered as a hard block, ``lagan_xbar``, with the four
+``xbar_quad`` partitions inside it. It sits between the 16 link layers of the
+switch chip, which resolve the routes, and the chip's configuration and test
+buses. The behavior at every port is specified in the Lagan-XBAR interface
+document. These notes cover what you must provide around the block, how to
+place and power it, and what the hand-off views contain.
+
+Figures from a layout come from the last routed build, route-7 of
+``xbar_quad`` and top-route-4 of ``lagan_xbar``. The generated tables are
+written by ``scripts/check_views.py`` from the final databases and hand-off
+views of those two runs, and each table names its run. They will be written
+again from the final run.
+
+The next layouts have a larger outline. The quad takes the size given at RTL
+freeze, 1,583 by 1,445 um. The top keeps 45 um ring margins and the 38 um
+channel between north and south quads, gets a spine of 720 um and a 15 um
+port-buffer strip between the ring and each side's quads:
+
+    width  = 2 x (1,583 + 15 + 45) + 720 = 4,006 um
+    height = 2 x (1,445 + 45) + 38 = 3,018 um
+
+Plan the chip floorplan for about 4,006 by 3,018 um. The link pins follow the
+quads' pins, and the keep-out and the supply taps are placed by fractions of
+the outline, so take their exact coordinates from the final LEF.
 
 
 Clocks and resets
@@ -29,24 +47,111 @@ Clocks and resets
    * - ``tck``
      - 20 MHz
      - TAP clock, asynchronous to the others
-   * - ``rst_n``
-     - Active low
-     - Also resets the link layers. Asserted asynchronously, released
-       synchronously inside the block.
-   * - ``presetn``
-     - Active low
-     - APB reset
-   * - ``trst_n``
-     - Active low
-     - TAP reset
    * - ``test_mode``, ``scan_en``
      - 0 in function
      - Driven by the tester in scan test
 
-Every clock must run while a reset is asserted, and each reset must meet the
-minimum length in the interface document (section Resets). In scan shift the
-tester drives ``clk``, ``pclk`` and ``tck`` together at 25 MHz. BIST runs on
-``clk`` at 125 MHz.
+The timing views drive each clock pin ideally and put the block's own clock
+tree inside the model. The mean is taken over the registers. The earliest sink
+of ``clk`` is the quads' clock pins, which the top's tree feeds early by the
+quad's own insertion delay, and the latest is a register of the top.
+
+.. begin generated lagan_xbar clocks
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-4
+   :header-rows: 1
+   :widths: 12 24 22 21 21
+
+   * - Clock
+     - Corner
+     - Mean at the registers (ns)
+     - Earliest sink (ns)
+     - Latest sink (ns)
+   * - ``clk``
+     - slow_1p08V_125C
+     - 3.282
+     - 0.930
+     - 3.615
+   * - ``clk``
+     - typ_1p20V_25C
+     - 2.039
+     - 0.609
+     - 2.250
+   * - ``clk``
+     - fast_1p32V_m40C
+     - 1.364
+     - 0.428
+     - 1.506
+   * - ``pclk``
+     - slow_1p08V_125C
+     - 0.366
+     - 0.360
+     - 0.370
+   * - ``pclk``
+     - typ_1p20V_25C
+     - 0.237
+     - 0.231
+     - 0.241
+   * - ``pclk``
+     - fast_1p32V_m40C
+     - 0.166
+     - 0.160
+     - 0.170
+   * - ``tck``
+     - slow_1p08V_125C
+     - 1.944
+     - 1.563
+     - 2.220
+   * - ``tck``
+     - typ_1p20V_25C
+     - 1.229
+     - 0.982
+     - 1.388
+   * - ``tck``
+     - fast_1p32V_m40C
+     - 0.831
+     - 0.670
+     - 0.934
+
+.. end generated lagan_xbar clocks
+
+Each clock domain has its own active-low reset. Every reset is asserted
+asynchronously and released through a two-flop synchronizer in its domain, so
+you need not align the release to a clock edge. Every clock must run while a
+reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - ``clk``
+     - 200 ns (4 ``tck`` periods)
+     - ``rx_ready`` stays 0 for at least two ``clk`` edges and rises by the
+       8th. An APB access that starts within 4 ``pclk`` cycles may end with
+       ``apb_pslverr`` = 1 and no effect.
+   * - ``presetn``
+     - ``pclk``
+     - 80 ns (4 ``pclk`` periods)
+     - ``apb_pready`` stays 0 for two ``pclk`` edges. An access that starts in
+       that time is held and then performed.
+   * - ``trst_n``
+     - ``tck``
+     - 200 ns (4 ``tck`` periods)
+     - The TAP stays in Test-Logic-Reset for the first two rising edges of
+       ``tck``, whatever ``tap_tms`` is.
+
+At power-up, start the three clocks, assert the three resets, hold each low
+for at least its minimum with the clocks running, and then release them. The
+interface document sets no order between the releases. ``rst_n`` also resets
+the link layers, and from its fall ``rx_ready`` and ``tx_valid`` are 0 with no
+clock edge needed. The interface document (section Resets) gives what each
+reset clears and keeps.
 
 
 Link layer duties
@@ -74,8 +179,11 @@ The link layer of each port must:
 Port budgets
 ------------
 
-The block's constraints assume these delays outside the block, against the
-clock at the block's pins.
+The block's constraints assume these delays outside the block. They count from
+the mean clock arrival at the block's registers, not from the clock at its
+pins, so against the clock pin an input window lies later by the register
+latency in the clock table above. The timing views below give the same
+budgets against the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +205,9 @@ clock at the block's pins.
    * - ``scan_in``, ``scan_out``
      - 20 ns in shift
      - Half the shift period
+   * - ``rst_n``, ``presetn``, ``trst_n``
+     - 2 ns, 9 ns, 5 ns
+     - In test mode the raw reset pins reach the flops directly
 
 Every input is assumed to be driven by a ``sg13g2_buf_2`` and every output to
 drive 20 fF. Every link port is a register inside the block, so the chip sees
@@ -106,61 +217,626 @@ no path through the block from input to output.
 Placement
 ---------
 
-The block is a rectangle about 1.3 times as wide as tall. Link pins are on the
-west edge (ports 0 to 7) and the east edge (ports 8 to 15), in port order from
-north to south, so each link layer sits beside its own four ports. Clock, reset,
-APB, TAP, test and scan pins are on the south edge around the middle. The north
-edge has no pins.
+Outline and pins
+~~~~~~~~~~~~~~~~
 
-The block uses every routing layer up to TopMetal2, so no chip wiring can pass
-over it.
+The block is a rectangle about 1.35 times as wide as tall. Link pins are on
+the west edge (ports 0 to 7) and the east edge (ports 8 to 15) on Metal3, each
+level with the quad pin that it feeds, in port order from north to south, so
+each link layer sits beside its own four ports. Clock, reset, APB, TAP, test
+and scan pins are on the south edge on Metal2, around the middle of the spine.
+The north edge has no pins.
+
+.. begin generated lagan_xbar outline
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Outline of ``lagan_xbar``, top-route-4
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Outline (um)
+     - Signal pins
+     - Static IR drop (sign-off)
+     - Power, typical corner (sign-off)
+   * - 3,990.00 by 2,946.00
+     - 1,348
+     - 0.859%
+     - 340.0 mW
+
+.. end generated lagan_xbar outline
+
+.. begin generated lagan_xbar pins
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-4
+   :header-rows: 1
+   :widths: 10 40 15 35
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - west
+     - ``rx_valid[7:0]``
+     - Metal3
+     - 311.64 to 2,632.14
+   * - west
+     - ``rx_ready[7:0]``
+     - Metal3
+     - 312.90 to 2,630.88
+   * - west
+     - ``rx_last[7:0]``
+     - Metal3
+     - 314.16 to 2,629.62
+   * - west
+     - ``rx_dest[31:0]``
+     - Metal3
+     - 315.42 to 2,628.36
+   * - west
+     - ``rx_prio[15:0]``
+     - Metal3
+     - 320.46 to 2,623.32
+   * - west
+     - ``rx_data[255:0]``
+     - Metal3
+     - 322.98 to 2,620.80
+   * - west
+     - ``tx_valid[7:0]``
+     - Metal3
+     - 363.30 to 2,580.48
+   * - west
+     - ``tx_ready[7:0]``
+     - Metal3
+     - 364.56 to 2,579.22
+   * - west
+     - ``tx_last[7:0]``
+     - Metal3
+     - 365.82 to 2,577.96
+   * - west
+     - ``tx_data[255:0]``
+     - Metal3
+     - 367.08 to 2,576.70
+   * - east
+     - ``rx_valid[15:8]``
+     - Metal3
+     - 311.64 to 2,632.14
+   * - east
+     - ``rx_ready[15:8]``
+     - Metal3
+     - 312.90 to 2,630.88
+   * - east
+     - ``rx_last[15:8]``
+     - Metal3
+     - 314.16 to 2,629.62
+   * - east
+     - ``rx_dest[63:32]``
+     - Metal3
+     - 315.42 to 2,628.36
+   * - east
+     - ``rx_prio[31:16]``
+     - Metal3
+     - 320.46 to 2,623.32
+   * - east
+     - ``rx_data[511:256]``
+     - Metal3
+     - 322.98 to 2,620.80
+   * - east
+     - ``tx_valid[15:8]``
+     - Metal3
+     - 363.30 to 2,580.48
+   * - east
+     - ``tx_ready[15:8]``
+     - Metal3
+     - 364.56 to 2,579.22
+   * - east
+     - ``tx_last[15:8]``
+     - Metal3
+     - 365.82 to 2,577.96
+   * - east
+     - ``tx_data[511:256]``
+     - Metal3
+     - 367.08 to 2,576.70
+   * - south
+     - ``scan_in[19:0]``
+     - Metal2
+     - 1,933.44 to 2,169.60
+   * - south
+     - ``scan_out[19:0]``
+     - Metal2
+     - 1,948.80 to 2,184.96
+   * - south
+     - ``test_mode``
+     - Metal2
+     - 1,979.52
+   * - south
+     - ``scan_en``
+     - Metal2
+     - 1,981.44
+   * - south
+     - ``tck``
+     - Metal2
+     - 1,983.36
+   * - south
+     - ``trst_n``
+     - Metal2
+     - 1,985.28
+   * - south
+     - ``tap_tms``
+     - Metal2
+     - 1,987.20
+   * - south
+     - ``tap_tdi``
+     - Metal2
+     - 1,989.12
+   * - south
+     - ``tap_tdo``
+     - Metal2
+     - 1,991.04
+   * - south
+     - ``rst_n``
+     - Metal2
+     - 1,992.96
+   * - south
+     - ``clk``
+     - Metal2
+     - 1,994.88
+   * - south
+     - ``presetn``
+     - Metal2
+     - 1,996.80
+   * - south
+     - ``pclk``
+     - Metal2
+     - 1,998.72
+   * - south
+     - ``apb_psel``
+     - Metal2
+     - 2,000.64
+   * - south
+     - ``apb_penable``
+     - Metal2
+     - 2,002.56
+   * - south
+     - ``apb_pwrite``
+     - Metal2
+     - 2,004.48
+   * - south
+     - ``apb_paddr[11:0]``
+     - Metal2
+     - 2,006.40 to 2,027.52
+   * - south
+     - ``apb_pwdata[31:0]``
+     - Metal2
+     - 2,029.44 to 2,088.96
+   * - south
+     - ``apb_prdata[31:0]``
+     - Metal2
+     - 2,090.88 to 2,150.40
+   * - south
+     - ``apb_pready``
+     - Metal2
+     - 2,152.32
+   * - south
+     - ``apb_pslverr``
+     - Metal2
+     - 2,154.24
+
+.. end generated lagan_xbar pins
+
+The block uses every routing layer up to TopMetal2, and its LEF obstructs
+every layer over the whole outline except the keep-out, so no chip wiring can
+pass over it.
 
 Keep-out
 ~~~~~~~~
 
-The chip's process monitor is placed in a keep-out centered on the north edge of
-the block, a tenth of its width by a tenth of its height (about 311 by 239 um).
-The block places nothing there and routes nothing through it on any layer,
-power included. Wiring to the monitor must come from the north, outside the
-block.
+The chip's process monitor is placed in a keep-out centered on the north edge
+of the block, a tenth of its width by a tenth of its height. The block places
+nothing there and routes nothing through it on any layer, power included, and
+its LEF leaves the keep-out free of obstructions. Wiring to the monitor must
+come from the north, outside the block.
+
+.. begin generated lagan_xbar keepout
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Keep-out of ``lagan_xbar``, top-route-4
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Size
+     - West (um)
+     - South (um)
+     - East (um)
+     - North (um)
+   * - 399.0 by 294.6 um
+     - 1,795.5
+     - 2,651.4
+     - 2,194.5
+     - 2,946.0
+
+.. end generated lagan_xbar keepout
 
 Power
 ~~~~~
 
-The block has one supply pair, ``VDD`` and ``VSS``, on a core ring of TopMetal1
-and TopMetal2. Connect the chip grid to the five taps per rail on the west edge
-and the five on the east edge, twenty taps in all. The ring is open at the
-keep-out, so each half of the north side is fed from its own edge. The block's
-static IR-drop budget (2% at 1.25 times full-load power) begins at the taps. The
-drop of the chip grid up to the taps comes on top of it. Power is about 250 mW
-at the typical corner (an estimate until the first power run on the final
-netlist).
+The block has one supply pair, ``VDD`` and ``VSS``. A core ring 15 um wide per
+rail, 3 um apart and 4 um outside the core, runs on TopMetal2 along the north
+and south sides and on TopMetal1 along the west and east sides. TopMetal2
+straps 10 um wide cross the whole die from west to east, quads included, and
+carry the current from both sides to the spine. The ring and the straps stop
+at the keep-out, so each half of the north side is fed from its own edge.
+
+Connect the chip grid to the five taps per rail on the ring's west side and
+the five on its east side, twenty taps in all, at a tenth, three tenths, half,
+seven tenths and nine tenths of the die height. The LEF also lists every
+TopMetal2 strap as a supply pin, but the block's IR-drop figures hold only for
+a supply fed at these taps.
+
+.. begin generated lagan_xbar taps
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Supply taps of ``lagan_xbar``, top-route-4
+   :header-rows: 1
+   :widths: 12 12 16 14 46
+
+   * - Rail
+     - Edge
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - west
+     - TopMetal1
+     - 15.62
+     - 295, 884, 1,473, 2,062, 2,651
+   * - ``VDD``
+     - east
+     - TopMetal1
+     - 3,974.46
+     - 295, 884, 1,473, 2,062, 2,651
+   * - ``VSS``
+     - west
+     - TopMetal1
+     - 33.62
+     - 295, 884, 1,473, 2,062, 2,651
+   * - ``VSS``
+     - east
+     - TopMetal1
+     - 3,956.46
+     - 295, 884, 1,473, 2,062, 2,651
+
+.. end generated lagan_xbar taps
+
+The specification's static IR-drop limit is 2% per rail at 1.25 times
+full-load power, which is 1.6% at the workload's power. The block takes all of
+it from the taps inward: 1.0% for the top's ring and straps and 0.6% for the
+grid inside each quad. The drop of the chip grid up to the taps comes on top
+and is the chip's to budget. Sign-off measured 0.859% at the top and 0.039% in
+the quad (top-route-4 and route-7), and 0.775% at the top in BIST at 324.7 mW
+(top-route-4), which is an estimate, because the quads count with their
+workload power there.
+
+
+Timing views
+------------
+
+How they are made
+~~~~~~~~~~~~~~~~~
+
+The Liberty view of each level is written by OpenSTA's ``write_timing_model``
+in OpenROAD on the level's final database, in one session per corner, with:
+
+* the platform's cell Liberty and the kit's SRAM Liberty of the corner
+  (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``; the SRAM's
+  fast view is ``fast_1p32V_m55C``, its only one),
+* the flow's extraction of the final database with its capacitance scaled by
+  1.12, 1.0 and 0.88, the same SPEF files that sign-off reads at those corners,
+* the level's constraints in func mode with clocks propagated, but without the
+  driving cells on the inputs, which would otherwise put the delay of a
+  ``sg13g2_buf_2`` into every arc and into the clock tree paths.
+
+Use the views with these limits in mind:
+
+* The models carry no derates. ``write_timing_model`` sets the SDC's 5% early
+  and late derates aside, so you must apply your own on-chip variation.
+* They cover func mode only. Time shift, capture and bist with the netlist,
+  the SPEF and the SDC of the mode.
+* Setup and hold checks are single values, independent of the input slew.
+  Output delays are tables over the load, which includes the port's own net.
+  The input capacitance of a pin is its whole net inside the block.
+* ``VDD`` and ``VSS`` appear as inputs without arcs, as the model writer lists
+  every port of the database.
+* The top's model rests on the quad's model, which ``flow/abstract.tcl``
+  writes the same way from the quad's final database. Every path into or out
+  of a quad therefore rests on an abstract, and the link and scan figures of
+  the top are estimates.
+
+What they give
+~~~~~~~~~~~~~~
+
+Setup is the time before the rising edge of the clock at its pin by which an
+input must be stable, and hold the time after that edge for which it must
+stay, each the worst over the bits of a bus. A negative setup time lets the
+data arrive after the edge. Hold times near 1 ns on the link inputs come from
+the clock latency inside the block. Output times run from the clock edge at
+the pin to the output with 20 fF outside.
+
+.. begin generated lagan_xbar inputs
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-4
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Inputs
+     - Clock
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - ``rst_n``
+     - ``clk``
+     - -2.468
+     - 1.097
+   * - ``rx_data`` (estimate)
+     - ``clk``
+     - -1.432
+     - 1.079
+   * - ``rx_dest`` (estimate)
+     - ``clk``
+     - -1.050
+     - 1.005
+   * - ``rx_last`` (estimate)
+     - ``clk``
+     - 0.395
+     - 1.015
+   * - ``rx_prio`` (estimate)
+     - ``clk``
+     - 0.159
+     - 0.966
+   * - ``rx_valid`` (estimate)
+     - ``clk``
+     - 0.745
+     - 0.820
+   * - ``scan_in`` (estimate)
+     - ``clk``
+     - -1.491
+     - 1.027
+   * - ``tx_ready`` (estimate)
+     - ``clk``
+     - 0.978
+     - 0.978
+   * - ``apb_paddr``
+     - ``pclk``
+     - 0.276
+     - 0.019
+   * - ``apb_penable``
+     - ``pclk``
+     - 1.828
+     - -0.055
+   * - ``apb_psel``
+     - ``pclk``
+     - 1.814
+     - -0.042
+   * - ``apb_pwdata``
+     - ``pclk``
+     - 0.264
+     - 0.020
+   * - ``apb_pwrite``
+     - ``pclk``
+     - 0.142
+     - 0.014
+   * - ``presetn``
+     - ``pclk``
+     - 0.061
+     - 0.018
+   * - ``scan_in`` (estimate)
+     - ``pclk``
+     - 0.063
+     - 0.032
+   * - ``scan_in`` (estimate)
+     - ``tck``
+     - -1.183
+     - 0.549
+   * - ``tap_tdi``
+     - ``tck``
+     - 0.510
+     - 0.482
+   * - ``tap_tms``
+     - ``tck``
+     - -0.508
+     - 0.537
+   * - ``trst_n``
+     - ``tck``
+     - -1.420
+     - 0.620
+
+.. end generated lagan_xbar inputs
+
+.. begin generated lagan_xbar outputs
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-4
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Outputs
+     - Clock
+     - Latest, slow corner (ns)
+     - Earliest, fast corner (ns)
+   * - ``rx_ready`` (estimate)
+     - ``clk``
+     - 4.782
+     - 1.663
+   * - ``scan_out`` (estimate)
+     - ``clk``
+     - 4.890
+     - 1.577
+   * - ``tx_data`` (estimate)
+     - ``clk``
+     - 4.797
+     - 1.476
+   * - ``tx_last`` (estimate)
+     - ``clk``
+     - 4.570
+     - 1.588
+   * - ``tx_valid`` (estimate)
+     - ``clk``
+     - 4.374
+     - 1.634
+   * - ``apb_prdata``
+     - ``pclk``
+     - 1.399
+     - 0.384
+   * - ``apb_pready``
+     - ``pclk``
+     - 0.997
+     - 0.408
+   * - ``apb_pslverr``
+     - ``pclk``
+     - 0.943
+     - 0.390
+   * - ``tap_tdo``
+     - ``tck``, falling edge
+     - 2.645
+     - 1.053
+
+.. end generated lagan_xbar outputs
+
+How they were checked
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` compares the hand-off views of each level once with
+the final database and with sign-off's reports of the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Compared with
+     - Tolerance
+   * - LEF
+     - Outline with the DEF's die area and the GDS boundary, each signal pin's
+       layer and rectangle with the DEF and with the GDS pin shape and label,
+       supply pin shapes with the DEF, sign-off's supply taps on a supply pin,
+       obstructions over each layer's extent in the GDS, keep-out left open
+     - 0.001 um
+   * - Liberty, each corner
+     - Pin names and directions with the LEF; the latest clock tree path with
+       sign-off's latest register, less the clock port's driving cell of the
+       SDC
+     - 0.01 ns
+   * - Liberty, each corner
+     - Every output that sign-off times: the arc at the port's load and 20 fF,
+       derated as the SDC does, against sign-off's slack, port against port in
+       each clock and budget
+     - 0.1 ns between ports, 0.5 ns in common
+   * - Liberty, each corner
+     - Every input: an arc to the port's own clock
+     - none
+   * - SPEF, each corner
+     - Sign-off's parasitics of the corner, line by line, apart from the date
+     - exact
+   * - SDC, each mode
+     - Sign-off's constraints as read in the mode, apart from the reference
+       registers, which must be in the netlist
+     - 0.1 ps
+   * - Netlist
+     - Port names and directions with the LEF
+     - exact
+
+Input timing is not judged against sign-off. Sign-off keeps the worst path of
+each endpoint, which often starts at another port, and it derates the data
+path and the capture clock apart, which a single setup or hold value cannot
+show. The common offset of the outputs is the clock port's driving cell, which
+the models leave out (up to 0.43 ns, at the quad's slow corner), and the
+derate and pessimism removal on the reference register. On route-7 and
+top-route-4 every check passed at both levels.
 
 
 Hand-off views
 --------------
 
-The Makefile builds these views of both levels from a checkout of the
-repository.
+``make handoff`` writes the views of both levels into ``build/flow/handoff``,
+one folder per level (``xbar_quad`` and ``lagan_xbar``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 34 66
 
-   * - View
-     - Use
-   * - GDS
-     - Layout of ``lagan_xbar`` with the quads inside, and of ``xbar_quad``
-   * - LEF
-     - Abstract of ``lagan_xbar`` for chip placement and routing
-   * - Liberty
-     - Timing model of ``lagan_xbar`` for chip timing
-   * - Netlist
-     - Final Verilog netlists of both levels, with scan stitched
-   * - SPEF
-     - Parasitics of both levels
-   * - SDC
-     - Constraints of both levels, one set per timing mode
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout, the top with the quads and the SRAMs inside
+   * - ``LEVEL.lef``
+     - Abstract with signal and supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - Timing model at each corner, func mode
+   * - ``LEVEL.v``
+     - Final netlist with scan stitched, without fill cells
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - Parasitics of the final layout at each corner
+   * - ``LEVEL_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - Constraints of each mode as read on the final layout
+
+Each SDC is the level's own constraint file read in that mode on the final
+database with all three corners and written back by OpenSTA's ``write_sdc``.
+The port delays count from the register nearest the mean clock arrival at
+every corner (``-reference_pin``), so each file names a register of the final
+netlist and serves that netlist only. Sign-off picks such a register for each
+corner on its own, so port slacks read with these files can differ slightly
+from sign-off's. Times are in ns and capacitances in pF, the units of the
+Liberty views.
+
+The quad's views are the ones that the top is built with and timed against.
+Its outline and clock latency are below.
+
+.. begin generated xbar_quad outline
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Outline of ``xbar_quad``, route-7
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Outline (um)
+     - Signal pins
+     - Static IR drop (sign-off)
+     - Power, typical corner (sign-off)
+   * - 1,550.00 by 1,409.00
+     - 887
+     - 0.039%
+     - 78.1 mW
+
+.. end generated xbar_quad outline
+
+.. begin generated xbar_quad clocks
+   Written by scripts/check_views.py from the final database and hand-off views.
+
+.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-7
+   :header-rows: 1
+   :widths: 12 24 22 21 21
+
+   * - Clock
+     - Corner
+     - Mean at the registers (ns)
+     - Earliest sink (ns)
+     - Latest sink (ns)
+   * - ``clk``
+     - slow_1p08V_125C
+     - 1.779
+     - 0.894
+     - 1.988
+   * - ``clk``
+     - typ_1p20V_25C
+     - 1.132
+     - 0.575
+     - 1.288
+   * - ``clk``
+     - fast_1p32V_m40C
+     - 0.769
+     - 0.394
+     - 0.895
+
+.. end generated xbar_quad clocks
 
 
 Production test
@@ -168,11 +844,33 @@ Production test
 
 Scan uses 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]`` with
 ``test_mode`` = 1 and ``scan_en`` = 1 during shift. Chains 0 to 15 belong to the
-quads, four each, and chains 16 to 19 to the top. The chain lengths are held in
-the TAP's ``SCAN_INFO`` register and listed with the chain order in the test
-note of the final netlist.
+quads, four each, and chains 16 to 19 to the top. In shift the tester drives
+``clk``, ``pclk`` and ``tck`` together at 25 MHz. The chain lengths are held
+in the TAP's ``SCAN_INFO`` register and listed with the chain order in the
+test note of the final netlist.
 
-Memory BIST is run through the TAP:
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Pin
+     - Functional value
+     - Use
+   * - ``test_mode``
+     - 0
+     - 1 during scan shift and capture. The reset pins then bypass the reset
+       synchronizers, and clock gates follow ``scan_en``.
+   * - ``scan_en``
+     - 0
+     - 1 while the chains shift
+   * - ``scan_in[c]``
+     - 0
+     - Input of chain ``c``
+   * - ``scan_out[c]``
+     - not checked
+     - Output of chain ``c``
+
+Memory BIST runs on ``clk`` at 125 MHz and is controlled through the TAP:
 
 1. Load instruction ``BIST_CTRL`` (``0100``) and shift in the macro mask with
    bit 16 set. The run is requested at Update-DR.
@@ -183,3 +881,45 @@ Memory BIST is run through the TAP:
 The run itself takes 5,120 ``clk`` cycles, about 41 us, after traffic has
 drained. Instruction codes and register layouts are in the interface document
 (section TAP).
+
+
+Open misses
+-----------
+
+The block is not signed off. Both levels end sign-off open, and these misses
+remain on route-7 and top-route-4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Miss
+     - What it means for you
+   * - quad
+     - Setup -0.127 ns at the slow corner in func, capture and bist (16 of
+       12,966 endpoints)
+     - Inside the quad, not visible at the top's pins
+   * - quad
+     - One slew miss on an SRAM address pin, 0.638 ns against 0.595 ns
+     - None at the pins
+   * - quad
+     - Utilization 55.7% against the 53% target
+     - None; the next layouts use the larger quad
+   * - top
+     - Setup -0.620 ns at the slow corner on the crossbar (18 of 4,712
+       endpoints)
+     - Inside the block
+   * - top
+     - Output hold -0.041 ns at the slow corner on 8 link outputs
+       (``tx_data`` of ports 3 and 4)
+     - Your link layer's hold margin on those pins is 41 ps short of the
+       budget of 0 ns
+   * - top
+     - 17 capacitance and 7 slew misses on crossbar nets, and 1,300 ports
+       beside the quads without a port buffer
+     - Link pins load and drive the quads' pins over the strip directly;
+       the next layouts add the port-buffer strip
+   * - top
+     - The quad's own run is open, so the level below does not pass
+     - As for the quad

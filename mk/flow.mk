@@ -186,9 +186,10 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 	  -exit flow/write_def.tcl > $(FLOW_BUILD)/$*/write_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/write_def.log; exit 1; }
 	@$(PYTHON_EXE) $(FLOW_REPO)/flow/picture.py $(FLOW_BUILD)/$*/5_place.def $@ $(FLOW_LEFS)
 
-# Hand-off views of each level: GDS, netlist, SPEF of the final layout and SDC, with the quad's
-# abstract and Liberty views
+# Hand-off views of each level: GDS, netlist, LEF, Liberty and SPEF at each corner, and the SDC of
+# each mode resolved on the final layout
 FLOW_HANDOFF := $(FLOW_BUILD)/handoff
+FLOW_CORNERS := slow typ fast
 $(QUAD_DIR)/final.spef: $(QUAD_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
 	@$(FLOW_RUN) FLOW_DESIGN=xbar_quad FLOW_DIR=$(QUAD_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_xbar_quad) \
 	  -exit flow/extract.tcl > $(QUAD_DIR)/extract_final.log 2>&1 || { tail -20 $(QUAD_DIR)/extract_final.log; exit 1; }
@@ -196,18 +197,47 @@ $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
 	@$(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_lagan_xbar) \
 	  -exit flow/extract.tcl > $(TOP_DIR)/extract_final.log 2>&1 || { tail -20 $(TOP_DIR)/extract_final.log; exit 1; }
 
+# Top abstract and timing models, one corner a session
+$(TOP_DIR)/views/lagan_xbar.lef: $(TOP_DIR)/final.odb $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/final_$(corner).spef) \
+  $(QUAD_DIR)/views/xbar_quad.lef $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS) \
+  $(FLOW_REPO)/flow/lagan_xbar/setup.tcl $(FLOW_REPO)/constraints/lagan_xbar.sdc
+	@echo "flow: lagan_xbar abstract and timing models"
+	@mkdir -p $(TOP_DIR)/views
+	@for corner in $(FLOW_CORNERS); do \
+	  $(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_CORNER=$$corner $(OPENROAD) -threads $(THREADS_lagan_xbar) \
+	    -exit flow/handoff_views.tcl > $(TOP_DIR)/views/$$corner.log 2>&1 \
+	    || { rm -f $@; tail -20 $(TOP_DIR)/views/$$corner.log; exit 1; }; done
+	@grep -h "^flow: mean" $(TOP_DIR)/views/slow.log $(TOP_DIR)/views/typ.log $(TOP_DIR)/views/fast.log
+
+# Parasitics at each corner, resolved SDC of each mode and the hand-off folder of one level
+# $(1) design, $(2) build folder, $(3) views of the blocks inside, $(4) target suffix
+define handoff_level
+$(2)/final_%.spef: $(2)/final.spef $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS)
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_SPEF_CORNER=$$* $(OPENROAD) -threads 1 -exit flow/handoff_views.tcl \
+	  > $(2)/spef_$$*.log 2>&1 || { tail -20 $(2)/spef_$$*.log; exit 1; }
+
+$(2)/views/$(1)_%.sdc: $(2)/final.odb $(foreach corner,$(FLOW_CORNERS),$(2)/final_$(corner).spef) $(3) \
+  $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc
+	@echo "flow: $(1) SDC of mode $$*"
+	@mkdir -p $(2)/views
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_MODE=$$* $(OPENROAD) -threads $(THREADS_$(1)) -exit flow/handoff_views.tcl \
+	  > $(2)/views/sdc_$$*.log 2>&1 || { tail -20 $(2)/views/sdc_$$*.log; exit 1; }
+
+handoff-$(4): $(2)/final.gds $(2)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(2)/final_$(corner).spef) \
+  $(foreach mode,$(FLOW_MODES),$(2)/views/$(1)_$(mode).sdc)
+	@rm -rf $(FLOW_HANDOFF)/$(1)
+	@mkdir -p $(FLOW_HANDOFF)/$(1)
+	@cp $(2)/final.gds $(FLOW_HANDOFF)/$(1)/$(1).gds
+	@cp $(2)/final.v $(FLOW_HANDOFF)/$(1)/$(1).v
+	@cp $(2)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
+	  $(foreach mode,$(FLOW_MODES),$(2)/views/$(1)_$(mode).sdc) $(FLOW_HANDOFF)/$(1)/
+	@$(foreach corner,$(FLOW_CORNERS),cp $(2)/final_$(corner).spef $(FLOW_HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	@echo "flow: hand-off views of $(1) in $(FLOW_HANDOFF)/$(1)"
+endef
+$(eval $(call handoff_level,xbar_quad,$(QUAD_DIR),,quad))
+$(eval $(call handoff_level,lagan_xbar,$(TOP_DIR),$(QUAD_DIR)/views/xbar_quad.lef,top))
+
 .PHONY: handoff handoff-quad handoff-top
-handoff-quad: $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.spef $(QUAD_DIR)/views/xbar_quad.lef
-	@mkdir -p $(FLOW_HANDOFF)/xbar_quad
-	@cp $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/views/xbar_quad.lef \
-	  $(QUAD_DIR)/views/xbar_quad_slow.lib $(QUAD_DIR)/views/xbar_quad_typ.lib $(QUAD_DIR)/views/xbar_quad_fast.lib \
-	  $(FLOW_REPO)/constraints/xbar_quad.sdc $(FLOW_HANDOFF)/xbar_quad/
-	@echo "flow: hand-off views of xbar_quad in $(FLOW_HANDOFF)/xbar_quad"
-handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef
-	@mkdir -p $(FLOW_HANDOFF)/lagan_xbar
-	@cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLOW_REPO)/constraints/lagan_xbar.sdc \
-	  $(FLOW_HANDOFF)/lagan_xbar/
-	@echo "flow: hand-off views of lagan_xbar in $(FLOW_HANDOFF)/lagan_xbar (no abstract or Liberty of the top yet)"
 handoff: handoff-quad handoff-top
 
 # Layout pictures of the routed levels, from their GDS with the kit's layer colours

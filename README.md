@@ -107,7 +107,7 @@ protocol models (installed by `make model`). The kit is IHP SG13G2 at `$PDK_ROOT
 | `make model` | the Murphi models of the allocation protocol, outside CI |
 | `make flow-quad`, `make flow-top` | each level through placement, with timing reports in every mode |
 | `make flow-final-quad`, `make flow-final-top` | each level through scan, clock tree, routing, ECO and GDS |
-| `make handoff` | hand-off views of both levels in `build/flow/handoff` (GDS, netlist, SPEF, SDC, and the quad's LEF and Liberty) |
+| `make handoff` | hand-off views of both levels in `build/flow/handoff`: GDS, LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode (`scripts/check_views.py` checks them) |
 | `make flow-routed-pictures` | the routed levels' pictures in `runs/` |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own sign-off scripts, each item run even after another fails and listed with its result; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run |
 
