@@ -39,3 +39,10 @@ ci-unit:
 # Four-state reset check on both synthesized netlists
 ci-reset-x: $(TOP_SYNTH_NETLIST) $(QUAD_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory test-reset-x-netlist NETLIST="$(TOP_SYNTH_NETLIST) $(QUAD_SYNTH_NETLIST)"
+
+# Workload and random runs at three allocator iterations
+.PHONY: ci-alloc-iters
+ci: ci-alloc-iters
+
+ci-alloc-iters:
+	@$(MAKE) --no-print-directory sim-iters3-workload sim-iters3-random

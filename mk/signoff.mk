@@ -94,6 +94,14 @@ bist-netlist-synth:
 signoff-reset-x:
 	@$(MAKE) --no-print-directory test-reset-x-netlist NETLIST="$(TOP_FINAL) $(QUAD_FINAL)"
 
+# Bench runs at every allocator setting, with the uniform throughput of each
+SIGNOFF_ITEMS += signoff-alloc-iters
+
+.PHONY: signoff-alloc-iters
+
+signoff-alloc-iters:
+	@$(MAKE) --no-print-directory sim-alloc-iters SIM_DIR=$(SIGNOFF_CHECKS)/sim
+
 # Floorplan, scan and hold buffer area of both final databases
 signoff-floorplan-quad:
 	openroad -python -exit -threads 1 scripts/check_floorplan.py -- --level xbar_quad --odb $(QUAD_DIR)/final.odb \

@@ -252,3 +252,5 @@ Records:
   top-route-4, and what is left on the crossbar.
 - ``17_make_signoff.rst``: the first ``make signoff`` run as a whole, on route-7
   and top-route-4.
+- ``18_alloc_iterations.rst``: the bench at two and three allocator iterations,
+  and the throughput under uniform traffic at each setting.

@@ -73,7 +73,13 @@ module lagan_xbar_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
+  // The iteration builds set ALLOC_ITERS through a define, because -G reaches only the bench's own
+  // parameters. Sign-off builds without it and keeps the design's default.
+`ifdef XBAR_ALLOC_ITERS
+  lagan_xbar #(.ALLOC_ITERS(`XBAR_ALLOC_ITERS)) dut (
+`else
   lagan_xbar dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -197,6 +203,11 @@ module lagan_xbar_tb;
   initial begin
     #0.005;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+`ifdef XBAR_ALLOC_ITERS
+    $display("allocator iterations %0d (build define)", `XBAR_ALLOC_ITERS);
+`else
+    $display("allocator iterations: design default");
+`endif
   end
 
 endmodule

@@ -654,3 +654,70 @@
                     packet_tx_head_edge[id], MAX_BEATS));
     settle_and_check(2000, "disable");
   endtask
+
+  // Uniform destinations at full load
+  localparam int UNIFORM_WARM_UP = 2000;
+  localparam int UNIFORM_WINDOW = 20000;
+  localparam int UNIFORM_QUEUE = 2;
+  localparam int UNIFORM_PRIORITY = 1;
+
+  int offer_gaps [PORTS];
+
+  // Count window cycles in which an input offers no beat
+  always @(posedge clk) begin
+    if (edge_count + 1 >= window_start_edge && edge_count + 1 < window_end_edge) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (!rx_valid[port]) begin
+          offer_gaps[port]++;
+        end
+      end
+    end
+  end
+
+  // Every input at x4 always offers a maximum-size packet to an output drawn uniformly from all 16
+  task automatic test_uniform();
+    real beats_per_cycle;
+    int gap_ports;
+    watchdog_cycles = UNIFORM_WARM_UP + UNIFORM_WINDOW + 8000;
+    start_up();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      offer_gaps[port] = 0;
+    end
+    window_beats = 0;
+    window_start_edge = edge_count + 1 + UNIFORM_WARM_UP;
+    window_end_edge = window_start_edge + UNIFORM_WINDOW;
+    note($sformatf("uniform: %0d-beat packets of priority %0d, window of %0d cycles after %0d of warm-up",
+                   MAX_BEATS, UNIFORM_PRIORITY, UNIFORM_WINDOW, UNIFORM_WARM_UP));
+
+    // Keep every input queue topped up until the window closes
+    while (edge_count < window_end_edge + 1) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        while (rx_queue[port].size() < UNIFORM_QUEUE) begin
+          void'(new_packet(port, random_below(PORTS), UNIFORM_PRIORITY, MAX_BEATS));
+        end
+      end
+      wait_cycles(1);
+      if ((edge_count - window_start_edge) % 5000 == 0 && edge_count > window_start_edge) begin
+        note($sformatf("uniform: %0d of %0d window cycles, %0d packets delivered", edge_count - window_start_edge,
+                       UNIFORM_WINDOW, delivered_packets));
+      end
+    end
+
+    // Throughput, and full load held at every input
+    beats_per_cycle = real'(window_beats) / real'(UNIFORM_WINDOW);
+    note($sformatf("uniform: %0d beats in the window, %0.6f per cycle, %0.2f%% of line rate", window_beats,
+                   beats_per_cycle, 100.0 * beats_per_cycle / real'(PORTS)));
+    print_figure("uniform_beats_per_cycle", beats_per_cycle);
+    gap_ports = 0;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      if (offer_gaps[port] != 0) begin
+        gap_ports++;
+        fail($sformatf("uniform: rx%0d offered no beat in %0d cycles of the window", port, offer_gaps[port]));
+      end
+    end
+    note($sformatf("uniform: %0d of %0d inputs offered a beat in every window cycle", PORTS - gap_ports, PORTS));
+    settle_and_check(6000, "uniform");
+  endtask

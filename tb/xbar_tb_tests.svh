@@ -200,6 +200,14 @@
 
   initial begin
     #0.01;
+    if (test_name == "uniform") begin
+      test_uniform();
+      end_test();
+    end
+  end
+
+  initial begin
+    #0.01;
     if (test_name == "bist_fault") begin
       test_bist_fault();
       end_test();
@@ -208,7 +216,7 @@
 
   initial begin
     #0.01;
-    if (!(test_name inside {"workload", "latency", "random", "contention", "limits", "disable", "resets", "apb", "tap_bist", "bist_traffic", "model_cases", "bist_fault"})) begin
+    if (!(test_name inside {"workload", "latency", "random", "contention", "limits", "disable", "resets", "apb", "tap_bist", "bist_traffic", "model_cases", "uniform", "bist_fault"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -103,6 +103,7 @@ protocol models (installed by `make model`). The kit is IHP SG13G2 at `$PDK_ROOT
 |---|---|
 | `make ci` | the test command: sign-off of function (lock, design, bench) at both levels, the quad through global placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check, the four-state reset check, and the reference model's self-test |
 | `make sim` | every bench run on the RTL (`make sim-workload` for one) |
+| `make sim-iters2`, `make sim-iters3`, `make sim-alloc-iters` | every bench run with `ALLOC_ITERS` at 2 or 3, each setting in its own build (`make sim-iters3-random` for one), and the throughput under uniform traffic at 1, 2 and 3 iterations. CI runs workload and random at 3, and `make signoff` runs all of them |
 | `make test-bist-fault` | BIST through the TAP with faulty macro models |
 | `make model` | the Murphi models of the allocation protocol, outside CI |
 | `make flow-quad`, `make flow-top` | each level through placement, with timing reports in every mode |
