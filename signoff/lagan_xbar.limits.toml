@@ -118,3 +118,10 @@ min = 16.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: four quads of 1,583 by 1,445 um, a 40 um channel and
+# 45 um ring margins give a height of 3,020 um, and 1.3 to 1 a width of
+# 3,926 um (11,856,000 um2); the bound allows 2% for "about 1.3"
+[[goal]]
+figure = "die_area_um2"
+max = 12100000

@@ -28,3 +28,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 53% utilization of 1,192,710 um2 of cells and
+# macros at 1.1 to 1 gives a die of about 1,583 by 1,445 um (2,287,000 um2);
+# the bounds are 54% and 52% of the same content
+[[goal]]
+figure = "die_area_um2"
+min = 2250000
+max = 2340000
