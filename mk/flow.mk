@@ -237,8 +237,25 @@ endef
 $(eval $(call handoff_level,xbar_quad,$(QUAD_DIR),,quad))
 $(eval $(call handoff_level,lagan_xbar,$(TOP_DIR),$(QUAD_DIR)/views/xbar_quad.lef,top))
 
+# Flop-by-flop scan chain order of each final database, traced in the database itself
+$(FLOW_HANDOFF)/xbar_quad/chain_order.txt: $(QUAD_DIR)/final.odb $(FLOW_REPO)/scripts/chain_order.py
+	@mkdir -p $(dir $@)
+	@cd $(FLOW_REPO) && $(OPENROAD) -threads 1 -python -exit scripts/chain_order.py -- --odb $(QUAD_DIR)/final.odb \
+	  --order $(QUAD_DIR)/scan_order.txt --out $@.tmp > $(QUAD_DIR)/chain_order.log 2>&1 \
+	  || { grep "^chain_order:" $(QUAD_DIR)/chain_order.log; exit 1; }
+	@mv $@.tmp $@
+	@grep "^chain_order:" $(QUAD_DIR)/chain_order.log | tail -1
+$(FLOW_HANDOFF)/lagan_xbar/chain_order.txt: $(TOP_DIR)/final.odb $(QUAD_DIR)/views/xbar_quad.lef \
+  $(FLOW_REPO)/scripts/chain_order.py
+	@mkdir -p $(dir $@)
+	@cd $(FLOW_REPO) && $(OPENROAD) -threads 1 -python -exit scripts/chain_order.py -- --odb $(TOP_DIR)/final.odb \
+	  --lef $(QUAD_DIR)/views/xbar_quad.lef --order $(TOP_DIR)/scan_order.txt --out $@.tmp \
+	  > $(TOP_DIR)/chain_order.log 2>&1 || { grep "^chain_order:" $(TOP_DIR)/chain_order.log; exit 1; }
+	@mv $@.tmp $@
+	@grep "^chain_order:" $(TOP_DIR)/chain_order.log | tail -1
+
 .PHONY: handoff handoff-quad handoff-top
-handoff: handoff-quad handoff-top
+handoff: handoff-quad handoff-top $(FLOW_HANDOFF)/xbar_quad/chain_order.txt $(FLOW_HANDOFF)/lagan_xbar/chain_order.txt
 
 # Layout pictures of the routed levels, from their GDS with the kit's layer colours
 FLOW_ROUTED_PICTURES := $(FLOW_REPO)/runs/xbar_quad_routed.png $(FLOW_REPO)/runs/lagan_xbar_routed.png
