@@ -66,6 +66,12 @@ commit stage applies the older match and drops the younger one, whose input
 simply requests again. The round-robin pointers move only for committed
 first-iteration matches, as in iSLIP, so no input starves.
 
+The commit stage holds the crossbar select (the source of each output) in three
+equal copies, one for each group of three bit slices: data bits 0 to 11, data
+bits 12 to 23, and data bits 24 to 31 with valid and last. Each select bit then
+loads at most 12 multiplexer bits instead of 34, and each copy can be placed
+beside its own slices.
+
 
 Units
 -----

@@ -120,7 +120,7 @@ module lagan_xbar
   logic [NUM_PORTS-1:0][PORT_BITS-1:0] al_held_output;
   logic [NUM_PORTS-1:0]                al_input_busy;
   logic [NUM_PORTS-1:0]                al_output_busy;
-  logic [NUM_PORTS-1:0][PORT_BITS-1:0] al_output_source;
+  logic [SELECT_COPIES-1:0][NUM_PORTS-1:0][PORT_BITS-1:0] al_output_source;
   logic [NUM_PORTS-1:0]                al_contended;
   logic [NUM_PORTS-1:0]                xb_in_valid;
   logic [NUM_PORTS-1:0]                xb_in_last;

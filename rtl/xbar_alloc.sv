@@ -17,7 +17,7 @@ module xbar_alloc
   output logic [NUM_PORTS-1:0][PORT_BITS-1:0] held_output,
   output logic [NUM_PORTS-1:0]                input_busy,
   output logic [NUM_PORTS-1:0]                output_busy,
-  output logic [NUM_PORTS-1:0][PORT_BITS-1:0] output_source,
+  output logic [SELECT_COPIES-1:0][NUM_PORTS-1:0][PORT_BITS-1:0] output_source,
   output logic [NUM_PORTS-1:0]                contended
 );
 
@@ -132,11 +132,15 @@ module xbar_alloc
   // Free the output of a releasing input
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      output_release[o] = output_busy[o] & input_release[output_source[o]];
+      output_release[o] = output_busy[o] & input_release[output_source[0][o]];
     end
   end
 
   // Update connections and pointers
+  // The keep on this block holds the copies of output_source apart in synthesis.
+  // Yosys merges equal flops unless the flop cell is kept, and read_slang marks a
+  // flop from its always_ff, not from its variable, so every register here is kept.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant <= '0;
@@ -168,7 +172,9 @@ module xbar_alloc
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
         if (commit_output[o]) begin
-          output_source[o] <= commit_source[o];
+          for (int c = 0; c < SELECT_COPIES; c++) begin
+            output_source[c][o] <= commit_source[o];
+          end
         end
         if (commit_output[o] & commit_first[o]) begin
           grant_pointer[o] <= commit_source[o] + 1'b1;

@@ -12,7 +12,7 @@ module xbar_crossbar
   input  logic [NUM_PORTS-1:0]                input_busy,
   input  logic [NUM_PORTS-1:0][PORT_BITS-1:0] held_output,
   input  logic [NUM_PORTS-1:0]                output_busy,
-  input  logic [NUM_PORTS-1:0][PORT_BITS-1:0] output_source,
+  input  logic [SELECT_COPIES-1:0][NUM_PORTS-1:0][PORT_BITS-1:0] output_source,
   output logic [NUM_PORTS-1:0]                out_valid,
   output logic [NUM_PORTS-1:0]                out_last,
   output logic [NUM_PORTS-1:0][DATA_BITS-1:0] out_data,
@@ -21,6 +21,13 @@ module xbar_crossbar
 
   localparam int SLICE_BITS = 4;
   localparam int DATA_SLICES = DATA_BITS / SLICE_BITS;
+
+  // Select copy of each slice
+  // Slices take the copies of output_source in bit order, the frame slice after
+  // the last data slice, because the quads' crossbar pins lie in bit order along
+  // the spine.
+  localparam int SLICES = DATA_SLICES + 1;
+  localparam int FRAME_COPY = DATA_SLICES * SELECT_COPIES / SLICES;
 
   logic [NUM_PORTS-1:0][1:0] in_frame;
   logic [NUM_PORTS-1:0][1:0] out_frame;
@@ -40,7 +47,7 @@ module xbar_crossbar
     .clk      (clk),
     .rst_n    (rst_n),
     .in_bits  (in_frame),
-    .select   (output_source),
+    .select   (output_source[FRAME_COPY]),
     .enable   (output_busy),
     .out_bits (out_frame)
   );
@@ -61,7 +68,7 @@ module xbar_crossbar
       .clk      (clk),
       .rst_n    (rst_n),
       .in_bits  (slice_in),
-      .select   (output_source),
+      .select   (output_source[s * SELECT_COPIES / SLICES]),
       .enable   ({NUM_PORTS{1'b1}}),
       .out_bits (slice_out)
     );

@@ -26,6 +26,7 @@ package xbar_pkg;
 
   // Allocator
   localparam int PASS_LIMIT = 2;
+  localparam int SELECT_COPIES = 3;
 
   // Register map
   localparam logic [31:0] ID_VALUE = 32'h4C58_0001;
