@@ -125,3 +125,28 @@ signoff-clock-quad:
 signoff-clock-top:
 	openroad -python -exit -threads 1 scripts/clock_report.py -- --level lagan_xbar --odb $(TOP_DIR)/final.odb \
 	  --quad-views $(QUAD_DIR)/views --out $(SIGNOFF_CHECKS)/clock
+
+# Power and IR drop in memory BIST at both levels. Only bench, power and ir run, so each verdict
+# is PARTIAL. Run the quad first. The top takes the quad's BIST power from a figure entered by
+# hand, and stops while that figure and the quad run's differ by more than 1%.
+SIGNOFF_BIST_OUT ?= $(SIGNOFF_DIR)
+SIGNOFF_BIST_CHECKS := bench,power,ir
+SIGNOFF_ITEMS += signoff-bist-quad signoff-bist-top
+
+.PHONY: signoff-bist-quad signoff-bist-top
+
+signoff-bist-quad:
+	signoff run signoff/xbar_quad_bist.toml --only $(SIGNOFF_BIST_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_BIST_OUT)/xbar_quad_bist
+
+signoff-bist-top:
+	@python3 -c 'import json, sys, tomllib; \
+	  run = json.load(open(sys.argv[1])); \
+	  measured = run["figures"]["power_mw"]; \
+	  entered = tomllib.load(open(sys.argv[2], "rb"))["power"]["macro_mw"]["xbar_quad"]; \
+	  passed = run["checks"]["power"]["status"] == "pass"; \
+	  print(f"signoff-bist-top: quad BIST power {measured:.2f} mW in {sys.argv[1]}, {entered:.2f} mW entered"); \
+	  sys.exit(0 if passed and abs(entered - measured) <= 0.01 * measured else "signoff-bist-top: FAIL, renew power.macro_mw")' \
+	  $(SIGNOFF_BIST_OUT)/xbar_quad_bist/report.json signoff/lagan_xbar_bist.toml
+	signoff run signoff/lagan_xbar_bist.toml --only $(SIGNOFF_BIST_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_BIST_OUT)/lagan_xbar_bist

@@ -29,7 +29,7 @@ and fixes.
 | Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-7 and top-route-4 |
 | Power, typical corner, sustained workload | about 250 mW assumed | 340.0 mW (each quad 78.1 mW) | sign-off on top-route-4 and route-7 |
 | Static IR drop | quad 0.6%, top 1.0% | quad 0.039%, top 0.859% | sign-off on route-7 and top-route-4 |
-| Static IR drop in BIST | top 1.0% | 0.775% at 324.7 mW (the quads count with their workload power, so an estimate for their share) | `signoff/lagan_xbar_bist.toml --only bench,power,ir` on top-route-4 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.033% at 42.4 mW (activity of u_quad0); top 0.460% at 181.9 mW, an estimate because the quads' BIST power is entered by hand (about 0.54% with the SRAMs' access energy counted in full) | `make signoff-bist-quad`, `signoff-bist-top` on route-7 and top-route-4 (record "IR drop in BIST at both levels") |
 | Quad utilization | 53% | 55.7% after routing (sign-off), 55.5% by the floorplan check's count | route-7 |
 | Hold-buffer area | under 10% of cell area | quad 0.48%, top 0.09% | `make signoff-hold-quad`, `-top` on route-7 and top-route-4 |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-7 and top-route-4 |
