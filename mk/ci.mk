@@ -30,7 +30,7 @@ ci-early-top: $(TOP_SYNTH_NETLIST)
 
 # Floorplan and scan targets of the placed quad
 ci-floorplan-quad: ci-flow
-	openroad -python -exit -threads 1 scripts/check_floorplan.py -- --level xbar_quad --odb $(QUAD_PLACED_ODB) --config flow/xbar_quad/setup.tcl
+	openroad -python -exit -threads 1 scripts/check_floorplan.py -- --level xbar_quad --odb $(QUAD_PLACED_ODB) --config flow/xbar_quad/setup.tcl --placed
 
 # The project's own small tests
 ci-unit:

@@ -122,12 +122,18 @@ def check_config(config, level):
           f"signal layers {match.group(1)} to {top}, at most {TOP_LAYER[level]}")
 
 
-def check_quad(block):
+def check_quad(block, placed):
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
     judge("aspect", abs(aspect - QUAD_ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.2f} (target {QUAD_ASPECT})")
     util = utilization(block)
-    judge("utilization", abs(util - QUAD_UTILIZATION) <= UTILIZATION_TOLERANCE, f"{util:.1f}% (target {QUAD_UTILIZATION}%)")
+    if placed:
+        # Ties, repair, the tree and the ECO only add cells after placement, so a placed quad can
+        # only be held to the band's upper end
+        limit = QUAD_UTILIZATION + UTILIZATION_TOLERANCE
+        judge("utilization", util <= limit, f"{util:.1f}% placed (at most {limit:.1f}%, target {QUAD_UTILIZATION}% once routed)")
+    else:
+        judge("utilization", abs(util - QUAD_UTILIZATION) <= UTILIZATION_TOLERANCE, f"{util:.1f}% (target {QUAD_UTILIZATION}%)")
     srams = sorted((i for i in block.getInsts() if i.getMaster().isBlock()), key=lambda i: -i.getBBox().yMin())
     judge("macros/count", len(srams) == 4, f"{len(srams)} macros")
     if len(srams) == 4:
@@ -199,6 +205,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["xbar_quad", "lagan_xbar"])
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--placed", action="store_true", help="the database is placed, not routed")
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -214,7 +221,7 @@ def main():
         print(f"checking {args.level} in {args.odb}", flush=True)
         check_config(args.config, args.level)
         if args.level == "xbar_quad":
-            check_quad(block)
+            check_quad(block, args.placed)
         else:
             check_top(block)
         check_scan(block, args.level)

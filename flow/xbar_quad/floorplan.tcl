@@ -47,6 +47,9 @@ foreach inst $srams {orientation y} $placements {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Put link pins on the west edge facing each channel, ports in order from north to south
+# They stand 2.1 um apart, so that each channel's 152 pins span 317 um of its 441 um. At 1.26 um the
+# top's buffer for each pin could not stand level with it in the strip beside the quad, and the
+# top's global route overflowed there (5,412 markers in all, most of them in the strips).
 proc link_pins {port} {
   set pins [concat [port_bits rx_valid $port $port] [port_bits rx_ready $port $port] \
     [port_bits rx_last $port $port] [port_bits rx_dest [expr {4 * $port + 3}] [expr {4 * $port}]] \
@@ -56,7 +59,7 @@ proc link_pins {port} {
     [port_bits tx_data [expr {32 * $port + 31}] [expr {32 * $port}]]]
   return $pins
 }
-set link_pitch 1.26
+set link_pitch 2.1
 set edges {}
 foreach inst $srams {
   set box [$inst getBBox]
@@ -71,37 +74,47 @@ foreach {first second} {0 1 2 3} channel [list $upper_channel $lower_channel] {
   place_edge_pins $pins west Metal3 $start $link_pitch
 }
 
-# Put spine pins on the east edge from the south end, crossbar bits first
+# Put spine pins on the east edge from the south end, 1.68 um apart
 # The quad's south end faces the middle of the top in R0, and its north end in MX, where the
-# crossbar and allocator sit. Crossbar pins are interleaved bit by bit to meet the bit slices.
-set spine_pins {}
+# crossbar and allocator sit. The allocator and stop pins come first, nearest the allocator. The
+# crossbar pins follow, interleaved bit by bit to meet the bit slices, then the configuration, BIST
+# and test pins. At 0.84 um the crossbar pins of the four quads met the spine in a band of about
+# 230 um on each side of the middle, where about 1,700 nets cross the spine, and the top needed an
+# 800 um spine to route them. With only the crossbar pins spread, the quad's own global route
+# overflowed behind the other pins at 0.84 um (26 markers on Metal3 to Metal5).
+set allocator_pins [concat [port_bits xb_in_stop 3 0] [port_bits xb_out_stop 3 0] \
+  [port_bits al_req 63 0] [port_bits al_first 15 0] [port_bits al_first_valid 3 0] \
+  [port_bits al_urgent 3 0] [port_bits al_release 3 0] [port_bits al_grant 3 0] \
+  [port_bits al_grant_port 15 0] [port_bits al_contended 15 0] [port_bits al_out_busy 3 0]]
+set crossbar_pins {}
 for {set bit 0} {$bit < 34} {incr bit} {
   for {set port 0} {$port < 4} {incr port} {
     switch $bit {
-      32 { lappend spine_pins "xb_in_valid\[$port\]" "xb_out_valid\[$port\]" }
-      33 { lappend spine_pins "xb_in_last\[$port\]" "xb_out_last\[$port\]" }
+      32 { lappend crossbar_pins "xb_in_valid\[$port\]" "xb_out_valid\[$port\]" }
+      33 { lappend crossbar_pins "xb_in_last\[$port\]" "xb_out_last\[$port\]" }
       default {
         set index [expr {32 * $port + $bit}]
-        lappend spine_pins "xb_in_data\[$index\]" "xb_out_data\[$index\]"
+        lappend crossbar_pins "xb_in_data\[$index\]" "xb_out_data\[$index\]"
       }
     }
   }
 }
-set spine_pins [concat $spine_pins [port_bits xb_in_stop 3 0] [port_bits xb_out_stop 3 0] \
-  [port_bits al_req 63 0] [port_bits al_first 15 0] [port_bits al_first_valid 3 0] \
-  [port_bits al_urgent 3 0] [port_bits al_release 3 0] [port_bits al_grant 3 0] \
-  [port_bits al_grant_port 15 0] [port_bits al_contended 15 0] [port_bits al_out_busy 3 0] \
+set other_pins [concat \
   cfg_valid cfg_write [port_bits cfg_addr 4 0] [port_bits cfg_wdata 15 0] cfg_ack cfg_error \
   [port_bits cfg_rdata 15 0] [port_bits cfg_port_active 3 0] [port_bits cfg_port_width 7 0] \
   [port_bits cfg_all_active 15 0] [port_bits cfg_all_width 31 0] \
   bist_hold bist_run bist_write bist_read bist_swap [port_bits bist_addr 7 0] bist_data bist_expect \
   bist_clear bist_init [port_bits bist_enable 3 0] bist_idle [port_bits bist_fail 3 0] \
   [port_bits bist_fail_addr 31 0] rst_n test_mode scan_en [port_bits scan_in 3 0] [port_bits scan_out 3 0]]
-set spine_end [place_edge_pins $spine_pins east Metal3 [expr {$core_bottom + 4.2}] 0.84]
+set spine_pins [concat $allocator_pins $crossbar_pins $other_pins]
+set spine_end [place_edge_pins $spine_pins east Metal3 [expr {$core_bottom + 12.6}] 1.68]
 log "spine pins end at y = $spine_end um"
 
-# Put the clock pin on the spine edge at mid-height
-place_edge_pins clk east Metal3 [snap [expr {$die_height / 2}] 0.42] 0
+# Put the clock pin at the south end of the spine edge, nearest the top's clock branch
+# With the pin just north of the spine pins, 1,000 um up the edge, the top's branch to each quad ran
+# 1,000 um of wire, which held the quads' registers 2.1 ns after the top's and needed 17 delay
+# stages ahead of the top's own trees (top-trial-2).
+place_edge_pins clk east Metal3 [expr {$core_bottom + 4.2}] 0
 
 # Check that nothing was left for the pin placer
 foreach bterm [$block getBTerms] {

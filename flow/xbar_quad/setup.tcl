@@ -6,11 +6,11 @@ set block_lefs {}
 set block_libs {}
 
 # Die and core
-# Synthesis gives 659,000 um2 of logic as scan flops without its buffers, and the SRAMs add
-# 385,000 um2. Tie cells and placement repair added 11.6% to the logic at the last outline. With
-# 3% more for the tree, 53% of the core needs 2.15 mm2: 1,550 by 1,409 um, 1.1 to 1.
-set die_width 1550.0
-set die_height 1409.0
+# The outline is the one given at RTL freeze: 53% utilization of 1,192,710 um2 of cells and
+# macros at 1.1 to 1 gives 1,583 by 1,445 um. Route-7 at 1,550 by 1,409 um ended at 55.7%, with the
+# ECO's sizing margin held to 0.1 ns because a larger one congested its incremental global route.
+set die_width 1583.0
+set die_height 1445.0
 set core_margin_x 5.28
 set core_margin_y 7.56
 
