@@ -102,6 +102,13 @@ if {$mode eq "flow"} {
   set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports {test_mode scan_en}]
   set_input_delay {*}$at_clk -min 0.0 [get_ports {test_mode scan_en}]
   set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks {pclk tck}]
+
+  # test_mode selects each quad's reset between the synchronized rst_n and the raw pin. Case analysis
+  # holds it in every sign-off mode, so the select never switches while clk runs, and the quads'
+  # reset pins are timed from rst_n through one input of the bypass or the other. Left free here,
+  # its half-period budget and the bypass reached u_quad2/rst_n 1.47 ns late in top-route-4's ECO,
+  # where setup repair stalled on a path that no sign-off mode has.
+  set_false_path -from [get_ports test_mode] -through [get_pins u_quad*/rst_n]
 }
 
 # Resets

@@ -374,6 +374,7 @@ proc stage_parasitics {stage} {
 
 # Take the port buffers off the scan outputs again, whose tie cells the stitching replaces with the
 # chains' last flops
+# A scan output that a partition drives keeps its buffer.
 proc unbuffer_scan_outputs {} {
   set block [ord::get_db_block]
   set removed 0
@@ -385,6 +386,13 @@ proc unbuffer_scan_outputs {} {
       set buffer [$iterm getInst]
       if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
       set input_net [[$buffer findITerm A] getNet]
+      set tied 0
+      foreach driver [$input_net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} break
       $bterm disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net

@@ -122,6 +122,15 @@ foreach point $pin_points {
 detailed_placement
 log "quad clock branch of 9 buffers built"
 
+# Buffer the branch's long wires
+# A leaf of the branch drove 1,000 um of wire up the spine edge to its quad's clock pin, 0.449 ns at
+# the fast corner where the register trees' stages take 0.05 ns. Wire delay scales little between
+# corners, so with the branch balanced at the slow corner the quads' registers came 0.54 ns after
+# the top's at the fast corner, and hold repair ran out of buffers at 3,361 (top-trial-2). Short
+# wires leave the branch made of cell delay, as the register trees are.
+repair_clock_nets -max_wire_length 250
+detailed_placement
+
 # Delay the register trees' root until the quads' registers and the top's meet
 # The quad's clock pin sees the branch delay, and its registers the quad's own insertion delay on top.
 # Both sides are read with propagated clocks, after each step's legalization.
@@ -168,3 +177,25 @@ while {$register_arrival < $quad_arrival - 0.05 && $stages < 40} {
 }
 log [format "%d delay buffers ahead of the register trees: quad registers at %.3f ns, top registers at %.3f ns" \
   $stages $quad_arrival $register_arrival]
+
+# Delay the quads' branch instead where the quads' registers come first
+set quad_root_pin [[$block findInst quad_clock_root] findITerm A]
+set quad_stages 0
+while {$quad_arrival < $register_arrival - 0.05 && $quad_stages < 20} {
+  incr quad_stages
+  set input_net [$quad_root_pin getNet]
+  set buffer [odb::dbInst_create $block $delay_master quad_delay_$quad_stages]
+  set output [odb::dbNet_create $block quad_delay_${quad_stages}_net]
+  $output setSigType CLOCK
+  $quad_root_pin disconnect
+  $quad_root_pin connect $output
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [ord::microns_to_dbu [expr {$middle_x - 10.0}]] [ord::microns_to_dbu [expr {60.0 + 4 * $quad_stages}]]
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [clock_balance] quad_arrival register_arrival
+}
+log [format "%d delay buffers ahead of the quads' branch: quad registers at %.3f ns, top registers at %.3f ns" \
+  $quad_stages $quad_arrival $register_arrival]

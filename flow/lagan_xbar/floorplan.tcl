@@ -4,7 +4,7 @@
 set quad_master_db [[ord::get_db] findMaster $quad_master]
 set quad_width [ord::dbu_to_microns [$quad_master_db getWidth]]
 set quad_height [ord::dbu_to_microns [$quad_master_db getHeight]]
-set die_width [expr {2 * ($quad_width + $ring_margin) + $spine_width}]
+set die_width [expr {2 * ($quad_width + $port_strip + $ring_margin) + $spine_width}]
 set die_height [expr {2 * ($quad_height + $ring_margin) + $quad_channel}]
 log "die [format %.1f $die_width] by [format %.1f $die_height] um"
 
@@ -36,15 +36,16 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set quad_master_db [[ord::get_db] findMaster $quad_master]
 set quad_width [ord::dbu_to_microns [$quad_master_db getWidth]]
 set quad_height [ord::dbu_to_microns [$quad_master_db getHeight]]
-# place_macro moves a macro by up to a track to align its pins, so aim 1 um inside the core.
-set east_x [expr {$core_right - $quad_width - 1.0}]
+# place_macro moves a macro by up to a track to align its pins, so aim 1 um inside the strips.
+set west_x [expr {$core_left + $port_strip}]
+set east_x [expr {$core_right - $port_strip - $quad_width - 1.0}]
 set north_y [expr {$core_top - $quad_height - 1.0}]
 if {$north_y - ($core_bottom + $quad_height) > 40.0} {
   error "the channel between north and south quads is wider than 40 um"
 }
 set quad_places [list \
-  u_quad0 R0 $core_left $north_y \
-  u_quad1 MX $core_left $core_bottom \
+  u_quad0 R0 $west_x $north_y \
+  u_quad1 MX $west_x $core_bottom \
   u_quad2 MY $east_x $north_y \
   u_quad3 R180 $east_x $core_bottom]
 foreach {name orientation x y} $quad_places {
@@ -54,7 +55,7 @@ foreach {name orientation x y} $quad_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
-set spine_left [expr {$core_left + $quad_width}]
+set spine_left [expr {$west_x + $quad_width}]
 set spine_right $east_x
 log "spine [format %.1f [expr {$spine_right - $spine_left}]] um wide"
 
@@ -95,13 +96,6 @@ foreach bterm [$block getBTerms] {
   set edge [expr {[$box xMin] < [ord::microns_to_dbu [expr {$die_width / 2}]] ? "west" : "east"}]
   place_edge_pins [list [$bterm getName]] $edge Metal3 $y 0
   incr link_ports
-
-  # Keep repair off the link nets
-  # No row lies between the die edge and a quad, so a hold buffer on a link input is placed in the
-  # channel or the spine. Hold repair put 404 of them there, and their nets ran up to 400 um along
-  # the die edge and back, which overflowed the channel and the ring margin. The quad meets its own
-  # hold budget at these pins.
-  [$bterm getNet] setDoNotTouch 1
 }
 log "$link_ports link pins level with their quad pins"
 

@@ -27,3 +27,21 @@ define_pdn_grid -name quad -macro -cells $quad_master -voltage_domains CORE
 add_pdn_connect -grid quad -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Keep signals clear of the TopMetal2 supply shapes by the wide-metal spacing
+# The router keeps only the plain spacing to wide metal, and TM2.bR asks 5.0 um beside it. Each
+# obstruction reaches 4.0 um past its shape, and the router keeps its own spacing to that.
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set clearance [ord::microns_to_dbu 4.0]
+set obstructed 0
+foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
+      odb::dbObstruction_create [ord::get_db_block] $tm2 [expr {[$box xMin] - $clearance}] \
+        [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+      incr obstructed
+    }
+  }
+}
+log "$obstructed TopMetal2 supply shapes obstructed for signals"

@@ -7,33 +7,37 @@ set block_lefs [list $quad_views/xbar_quad.lef]
 set block_libs [list slow $quad_views/xbar_quad_slow.lib fast $quad_views/xbar_quad_fast.lib]
 
 # Die and core
-# The die follows the quad: two quads and the spine across, two quads and a channel of at most
-# 40 um up, and 45 um all round for the TopMetal1 and TopMetal2 ring. The plan sized the spine at
-# about 540 um for 17,000 cells; synthesis gives the top 25,392, and at 540 um the crossbar's wires
-# overflowed the vertical layers in global routing. At 660 um global routing passed, but detailed
-# routing left 16,556 violations after two passes, most of them on Metal2 across the spine. The
-# spine is widened to 800 um, about in proportion to the cells. With the quad of 1,550 by 1,409 um
-# the die is 3,990 by 2,946 um, 1.35 to 1.
-set spine_width 800.0
-set quad_channel 38.0
+# The die follows the quad: two quads, a port-buffer strip beside each and the spine across, two
+# quads and a channel up, and 45 um all round for the TopMetal1 and TopMetal2 ring. The outline at
+# RTL freeze allows 12,100,000 um2. The spine's width is set by the crossbar's wires, not its cells:
+# at 540 um the vertical layers overflowed in global routing, at 660 um detailed routing left
+# 16,556 violations, and 800 um routed (top-route-3 and top-route-4) with the quads' crossbar pins
+# 0.84 um apart. The quads now spread their spine pins twice as far, and the spine is 724 um. Each
+# strip is 30 um of rows between the ring and a side's quads, for the buffers and hold repair of
+# that side's 608 link ports; with 15 um strips the top's global route overflowed 5,412 times,
+# most of it there. The channel between north and south quads carries no pins and is held to
+# 12 um, which pays for the strips. The die is 4,040 by 2,992 um (1.35 to 1).
+set spine_width 724.0
+set port_strip 30.0
+set quad_channel 12.0
 set ring_margin 45.0
-
 # Macros
 set quad_master xbar_quad
 set macro_halo 4.0
 
 # Ports
-set buffer_block_ports 0
+# A buffer at each port, as in the quad: the link ports' buffers stand in the strips beside the quads.
+set buffer_block_ports 1
 
 # Placement and routing
 # The spine's cells fill about a quarter of it, and a lower target spreads the crossbar slices
 # over more of its height.
 set place_density 0.40
-# Signals stop at TopMetal1, which leaves TopMetal2 to the supply straps
+# Signals use every layer up to TopMetal2, the horizontal layer over the spine
 # The router does not keep TopMetal2's spacing to wide metal (TM2.bR, 5.0 um): in top-route-2 a signal
-# wire ran 4.36 um from a VSS strap. Signals used 0.42% of TopMetal2's global-route capacity there,
-# and none needs to pass over a quad, since every quad pin faces the spine or its own port edge.
-set signal_layers Metal2-TopMetal1
+# wire ran 4.36 um from a VSS strap. The power stage puts a routing obstruction round every TopMetal2
+# supply shape, which keeps signals clear of the straps and the ring.
+set signal_layers Metal2-TopMetal2
 
 # Paths watched in timing reports
 set watched_paths {
@@ -60,10 +64,5 @@ set tied_low_pins {u_quad*/scan_out*}
 # Metal2 and Metal4 in a band at mid-height of the spine. On the 800 um spine, 0.4 on Metal2 left
 # one overflow and 0.2 none; 0.35 keeps room on Metal2 for the detailed router, which left most of
 # its violations there on the 660 um spine at 0.2.
-set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
-set top_routing_layer TopMetal1
-
-# Leave setup repair on global routes to the ECO
-# On the top it ran for over ten minutes on one thread without ending its first pass, at the reset
-# net to the quads (-1.47 ns at u_quad2/rst_n).
-set groute_setup_repair 0
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+set top_routing_layer TopMetal2
