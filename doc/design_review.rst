@@ -3,7 +3,8 @@ Lagan-XBAR design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second review
-of the revised plan found five more cases (DR-16 to DR-20). Every fault is fixed
+of the revised plan found five more cases (DR-16 to DR-20), and a third, of the
+floorplan at the outline of RTL freeze, found DR-21 to DR-26. Every fault is fixed
 in the specification. Bench runs are named by their ``+test`` argument, and flow
 runs by the check that covers them, with the run names of ``runs/index.rst``.
 
@@ -163,3 +164,53 @@ runs by the check that covers them, with the run names of ``runs/index.rst``.
      - ``u_quad1`` placed MX and ``u_quad3`` R180, with their local port
        numbering reversed so link pins stay in port order.
      - Floorplan check (top-route-4), ``+test=workload``
+   * - DR-21
+     - The 720 um spine had never been routed. Both remedies of the change
+       (signals on TopMetal2, crossbar pins spread) add horizontal room,
+       where the narrower spines of the earlier runs failed on the vertical
+       layers.
+     - serious
+     - Judge the spine at global route before any detailed route. Every
+       spine pin of the quad is spread to 1.68 um, and the spine is 724 um.
+     - Top trial through global route (top-trial-1), top-route-5
+   * - DR-22
+     - With the crossbar pins spread and placed first, the allocator's
+       request pins move about 230 um farther from the allocator, on the
+       allocator iteration path that was left with 0.034 ns at placement.
+     - serious
+     - Allocator and stop pins come first on the quad's spine edge, nearest
+       the allocator, then the crossbar pins.
+     - Watched path "Allocator iteration" in top-route-5, flat timing
+   * - DR-23
+     - The 15 um strip holds 608 buffers a side in all, but beside each SRAM
+       channel 152 link pins at 1.26 um leave no room for their buffers and
+       hold cells level with the pins.
+     - serious
+     - Link pins 2.1 um apart (317 um of each 441 um channel) and strips of
+       30 um, paid for by a 12 um channel between north and south quads.
+     - Top trial through global route (top-trial-1: 5,412 overflow markers,
+       most in the strips), top-route-5
+   * - DR-24
+     - The quad leaves the top 0.2 ns of each link port's budget for its pin
+       and wire. A port buffer, a hold cell and the strip's wire can take
+       0.3 to 0.8 ns at the slow corner.
+     - moderate
+     - Judged on the routed levels together.
+     - Flat timing, func, slow corner, link inputs into the quads
+   * - DR-25
+     - The change relies on two edits beside it: the flow's own mode must not
+       time ``test_mode`` through the reset bypass into the quads, and the
+       top's port buffers must stay on the 16 scan outputs that the quads
+       drive.
+     - serious
+     - Both land with the change: a flow-mode false path with its reason in
+       the top's SDC, and scan output buffers taken off only where a tie cell
+       drives them.
+     - Top placement log (no scan output buffer removed), global-route
+       repair log of top-route-5
+   * - DR-26
+     - The router keeps only the plain spacing from the TopMetal2 straps and
+       ring, where TM2.bR asks 5.0 um beside wide metal.
+     - moderate
+     - A routing obstruction 4 um wider than each TopMetal2 supply shape.
+     - Sign-off DRC of top-route-5

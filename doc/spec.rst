@@ -443,6 +443,17 @@ less the process-monitor keep-out, has about 1.18 mm2 for the top's
 17,000 cells (about 0.41 mm2 at the same cell size, an estimate). The room left
 is for the 32 buses of 34 bits that converge on the crossbar.
 
+At RTL freeze the outline was set from the synthesized and placed content. The
+quad's 1,192,710 um2 of cells and macros at 53% and 1.1 to 1 give a die of
+1,583 by 1,445 um. The top's height is then two quads, the channel and the
+ring margins (2,992 um with a 12 um channel), and the area goal leaves some
+785 um across for the spine and the port-buffer strips:
+
+    2 x (1,583 + 30 + 45) + 724 = 4,040 um
+
+The spine is 724 um. It is set by the wires that converge on the crossbar, not
+by the top's cells, which fill about a quarter of it.
+
 .. list-table:: Size estimates
    :header-rows: 1
    :widths: 30 70
@@ -508,9 +519,9 @@ Floorplan
 Top
 ~~~
 
-The top is about 3,110 by 2,390 um (1.3 to 1). ``u_quad0`` and ``u_quad1`` sit
+The top is 4,040 by 2,992 um (1.35 to 1). ``u_quad0`` and ``u_quad1`` sit
 on the west side and ``u_quad2`` and ``u_quad3`` on the east side, at most 40 um
-apart from north to south on each side. The orientations are in the quad
+apart from north to south on each side (12 um here). The orientations are in the quad
 instance table above. The east quads are mirrored about the vertical axis, so
 every quad has its link pins on the outer edge and its spine pins toward the
 spine. ``u_quad1`` and ``u_quad3`` are also mirrored about the horizontal axis,
@@ -519,12 +530,23 @@ its own south end, face the middle of the top. That mirror would reverse the
 link pin order of those quads, so their local port numbering is reversed, and
 link pins stay in port order from north to south on each side.
 
-The spine, about 540 um wide, holds the crossbar as a column of bit slices at
+A strip of rows 30 um wide lies between the core ring and the quads on the
+west and east sides. It holds a buffer for each of the side's 608 link ports,
+level with its pin, and the hold buffers of the link inputs. Without it the
+link ports met the quad pins with no buffer, and hold repair on those nets
+could only place its buffers in the channel or the spine.
+
+The spine, 724 um wide, holds the crossbar as a column of bit slices at
 mid-height with the allocator beside it. The APB bridge, TAP, BIST controller
-and reset synchronizers sit at its south end near their pins.
+and reset synchronizers sit at its south end near their pins, where the spine's
+rows also hold the buffers of the south-edge ports. The crossbar's wires,
+about 1,700 nets, cross the spine horizontally where the quads' crossbar pins
+meet it. The quad spreads those pins over about 460 um of its spine edge, from
+about 250 um to 700 um from its south end, so the nets enter the spine over
+two bands of that height on either side of the middle.
 
 The process monitor of the chip takes a keep-out centered on the north edge, a
-tenth of the width by a tenth of the height (about 311 by 239 um), right over
+tenth of the width by a tenth of the height (about 401 by 302 um), right over
 the spine. It blocks placement and every routing layer, the power grid
 included.
 
@@ -549,7 +571,7 @@ included.
 Quad
 ~~~~
 
-The quad is about 1,240 by 1,130 um (1.1 to 1). In its own frame the outer edge
+The quad is 1,583 by 1,445 um (1.1 to 1). In its own frame the outer edge
 is west and the spine edge east. The four SRAMs are stacked near the outer edge
 in two facing pairs:
 
@@ -560,22 +582,28 @@ in two facing pairs:
 * SRAM3 at the south edge with its pins up, around the channel of ports 2
   and 3.
 
-The four macros take 548 um of the height, leaving about 290 um for each channel
-before halos (estimate). Each channel holds its two ports' ingress manager,
-reader and BIST collars beside the macro pins. The spine side of the quad,
-about 540 um wide, holds the request builders, egress FIFOs and boundary
-registers. Link pins are on the outer edge facing the channels, in local port
-order. Crossbar, allocator, ``cfg_`` and BIST pins are on the spine edge,
-grouped toward the south end, which the instance orientations turn toward the
-middle of the top, away from the keep-out. The clock pin is on the spine edge
-at mid-height.
+Each channel holds its two ports' ingress manager, reader and BIST collars
+beside the macro pins. The spine side of the quad holds the request builders,
+egress FIFOs and boundary registers. Link pins are on the outer edge facing the
+channels, in local port order, 2.1 um apart so that each channel's 152 pins
+span 317 um and the top's port buffers stand level with them. The clock,
+allocator, crossbar, ``cfg_`` and BIST pins are on the spine edge from the
+south end, which the instance orientations turn toward the middle of the top,
+away from the keep-out. The clock pin comes first, nearest the top's clock
+branch. The allocator and stop pins follow, nearest the allocator, then the
+272 crossbar pins, interleaved bit by bit so that each bit of every port meets
+its slice, then the rest. Every spine pin is 1.68 um (four tracks) from the
+next, so the spine pins take about 990 um of the edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 The quads route on Metal1 to Metal5 and TopMetal1, with signals kept on Metal1
-to Metal5. The top uses up to TopMetal2, and only TopMetal2 passes over the
-quads.
+to Metal5. The top routes signals up to TopMetal2, and only TopMetal2 passes
+over the quads. TopMetal2 is the horizontal layer over the spine. The router
+keeps only the plain spacing to wide metal, so each TopMetal2 supply shape
+carries a routing obstruction 4 um wider on every side, which keeps signals
+at the wide-metal spacing (5.0 um) from the straps and the ring.
 
 
 Power grid
@@ -626,7 +654,7 @@ Clock plan
 ----------
 
 The ``clk`` pin on the south edge feeds a trunk up the spine. Each quad's clock
-pin is at mid-height on its spine edge, on a branch that is early by the quad's
+pin is at the south end of its spine edge, on a branch that is early by the quad's
 own insertion delay, so that quad and top registers see the same latency. The
 flat timing run across both levels checks this. Inside the quad the SRAM clock
 pins are on a branch about 0.5 ns early. ``pclk`` and ``tck`` have small trees
