@@ -11,8 +11,8 @@ everything that you can see at the ports and registers of the top level
 ``lagan_xbar``, so you can verify the block from it alone.
 
 The block has one parameter, ``ALLOC_ITERS`` (1 to 3, default 1), the number of
-allocator iterations. Every figure below is for the default, and the testbench
-never overrides it.
+allocator iterations. Every figure below is for the default. The testbench
+runs at the default, and its builds for 2 and 3 set the parameter by a define.
 
 
 Ports

@@ -505,7 +505,11 @@ mapper inserts, since placement removes them and repair adds its own.
 
 One iteration brings the top nearest its estimate, so ``ALLOC_ITERS`` is 1.
 The sustained permutation still runs at 16 beats per cycle, because it rests on
-chaining, and only uniform traffic loses throughput. The quad is about 2.5 times
+chaining. Uniform random traffic at full load carries about 10.9 beats per
+cycle (68% of line rate) at one iteration, and no more at two or three (10.8
+and 10.6 beats per cycle, the mean of eight seeds in the bench's ``uniform``
+run), since each further iteration adds a cycle to every new allocation. The
+quad is about 2.5 times
 its estimate. Most of the difference is in the descriptor table's age order,
 the four-oldest ranking and the egress FIFO (528 flops a port). No function was
 added or removed to move the count, and the planned sizes above are corrected
