@@ -72,6 +72,15 @@ set_input_delay {*}$at_clk -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0.0 [get_ports scan_out*]
 
+# Outside shift mode scan_en holds every flop on its D pin, so a scan input reaches no register's
+# data. Its path into the scan pin of a pclk or tck flop is timed in shift mode, where the three
+# clocks are timed together. Outside it the crossings' 8 ns bound would measure the clk tree's
+# latency, which the input's budget counts from: scan_in[18], whose chain starts on a tck flop,
+# missed it by 1.724 ns with the top's registers at 4.7 ns (top-trial-2).
+if {$mode ne "shift"} {
+  set_false_path -from [get_ports scan_in*] -to [get_clocks {pclk tck}]
+}
+
 # APB
 set at_pclk [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
