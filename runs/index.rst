@@ -196,6 +196,53 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      -
+   * - route-8
+     - quad
+     - ECO and GDS at 1,583 by 1,445 um, allocator pins first; flow's extraction
+     - +0.114
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 
+   * - route-9
+     - quad
+     - link pins 2.1 um, spine pins 1.68 um; ECO run twice (second with hold
+       repair keeping setup margin); flow's extraction
+     - -0.168
+     - -0.292
+     - +0.014
+     - 0
+     - 0
+     - 
+   * - top-trial-1
+     - top
+     - 720 um spine, 15 um strips, global route only
+     - 
+     - 
+     - 
+     - 5,412
+     - not run
+     - 
+   * - top-trial-2
+     - top
+     - 724 um spine, 30 um strips, branch wires buffered, global route only
+     - -1.724
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - top-trial-3
+     - top
+     - quad clock pin at the south end, global route only; with the scan
+       inputs untimed into pclk and tck outside shift mode
+     - -0.012
+     - 
+     - 
+     - 0
+     - not run
+     - 
    * - cts-3
      - top
      - clock tree with the quad branch, branch read with ideal clocks
@@ -254,3 +301,8 @@ Records:
   and top-route-4.
 - ``18_alloc_iterations.rst``: the bench at two and three allocator iterations,
   and the throughput under uniform traffic at each setting.
+- ``19_bist_ir.rst``: IR drop in BIST at both levels from BIST activity.
+- ``20_select_copies.rst``: the crossbar's select register in three copies, and
+  its reason in top-route-4's slack report.
+- ``21_outline_floorplans.rst``: both floorplans at the outline of RTL freeze,
+  route-8 to route-10 and the top trials at global route.
