@@ -19,10 +19,11 @@ gds = "build/flow/xbar_quad/final.gds"
 lib = { slow = "build/flow/xbar_quad/views/xbar_quad_slow.lib", typical = "build/flow/xbar_quad/views/xbar_quad_typ.lib", fast = "build/flow/xbar_quad/views/xbar_quad_fast.lib" }
 
 # Supply taps: five a rail on the ring's west and east sides (TopMetal1), at a tenth, three tenths,
-# half, seven tenths and nine tenths of the die height (flow/lagan_xbar/power.tcl)
+# half, seven tenths and nine tenths of the die height (flow/lagan_xbar/power.tcl), on the die of
+# 4,040 by 2,992 um; the east side's points move with the die's width
 [power]
-sources.VDD = [["TopMetal1", 15.62, 295.0], ["TopMetal1", 15.62, 884.0], ["TopMetal1", 15.62, 1473.0], ["TopMetal1", 15.62, 2062.0], ["TopMetal1", 15.62, 2651.0], ["TopMetal1", 3974.46, 295.0], ["TopMetal1", 3974.46, 884.0], ["TopMetal1", 3974.46, 1473.0], ["TopMetal1", 3974.46, 2062.0], ["TopMetal1", 3974.46, 2651.0]]
-sources.VSS = [["TopMetal1", 33.62, 295.0], ["TopMetal1", 33.62, 884.0], ["TopMetal1", 33.62, 1473.0], ["TopMetal1", 33.62, 2062.0], ["TopMetal1", 33.62, 2651.0], ["TopMetal1", 3956.46, 295.0], ["TopMetal1", 3956.46, 884.0], ["TopMetal1", 3956.46, 1473.0], ["TopMetal1", 3956.46, 2062.0], ["TopMetal1", 3956.46, 2651.0]]
+sources.VDD = [["TopMetal1", 15.62, 299.0], ["TopMetal1", 15.62, 898.0], ["TopMetal1", 15.62, 1496.0], ["TopMetal1", 15.62, 2094.0], ["TopMetal1", 15.62, 2693.0], ["TopMetal1", 4024.46, 299.0], ["TopMetal1", 4024.46, 898.0], ["TopMetal1", 4024.46, 1496.0], ["TopMetal1", 4024.46, 2094.0], ["TopMetal1", 4024.46, 2693.0]]
+sources.VSS = [["TopMetal1", 33.62, 299.0], ["TopMetal1", 33.62, 898.0], ["TopMetal1", 33.62, 1496.0], ["TopMetal1", 33.62, 2094.0], ["TopMetal1", 33.62, 2693.0], ["TopMetal1", 4006.46, 299.0], ["TopMetal1", 4006.46, 898.0], ["TopMetal1", 4006.46, 1496.0], ["TopMetal1", 4006.46, 2094.0], ["TopMetal1", 4006.46, 2693.0]]
 
 # The kit's extra rules are left out, as at a release of a block over 10,000 cells, because they
 # take over an hour on the quad alone
