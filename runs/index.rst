@@ -215,6 +215,24 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 
+   * - route-10
+     - quad
+     - clean-checkout make signoff at 6b3521e, clock pin at the south end; sign-off: OPEN, 26 passed, setup -0.112, hold +0.042, IR 0.038%, 77.5 mW, utilization 52.8%
+     - -0.112
+     - 
+     - +0.042
+     - 0
+     - 0
+     - 801,665
+   * - top-route-5
+     - top
+     - clean-checkout make signoff at 6b3521e; sign-off: FAIL, 24 passed, crossings and IR (supply points of the old die) fail, setup -0.333, hold +0.029, 342.1 mW
+     - -0.333
+     - -2.004
+     - +0.029
+     - 0
+     - 0
+     - 409,347
    * - top-trial-1
      - top
      - 720 um spine, 15 um strips, global route only
@@ -306,3 +324,5 @@ Records:
   its reason in top-route-4's slack report.
 - ``21_outline_floorplans.rst``: both floorplans at the outline of RTL freeze,
   route-8 to route-10 and the top trials at global route.
+- ``22_clean_make_signoff.rst``: ``make signoff`` from a clean checkout of
+  6b3521e (route-10, top-route-5), the closing run of release 1.0.

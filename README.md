@@ -11,45 +11,39 @@ register bridge, the TAP and the BIST controller.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and `make signoff` has run as a
-whole on them (`runs/17_make_signoff.rst`): both `signoff run`s end `SIGNOFF OPEN` with every miss
-listed in `signoff/pending`, and two of the project's own checks fail (flat timing and the top's
-clock report). The quad (run route-7) passes 26 checks and is open on slack and electrical. The top
-(run top-route-4) passes 27 checks, DRC, LVS, equivalence, crossings, constraints, clocks, power and
-IR drop among them, and is open on slack, electrical and levels. The records in `runs/` give causes
-and fixes.
+The design is **not signed off**. The closing run is one `make signoff` from a clean checkout of
+commit 6b3521e, with an empty `build/`, in which every stage of both levels was rebuilt from
+committed files (`runs/22_clean_make_signoff.rst`). The quad (route-10) ends `SIGNOFF OPEN`: 26
+checks pass, and slack and electrical are open. The top (top-route-5) ends `SIGNOFF FAIL`: 24 checks
+pass, DRC, LVS, equivalence, clocks, constraints and power among them, slack, electrical and levels
+are open, and crossings and IR drop fail without a pending row. Flat timing fails on setup at the
+slow corner. Each miss stands in `signoff/pending` with its figure and cause, and the open items
+below list them with the changes that came after the run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -0.127 ns (16 endpoints), top -0.620 ns (18 endpoints, crossbar) | sign-off on route-7 and top-route-4 |
-| Hold slack, every corner | 0 ns | quad +0.064 ns; top -0.041 ns at the slow corner on 8 link outputs, +0.023 ns at fast | sign-off on route-7 and top-route-4 |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.67 ns, top +0.709 ns (crossings into D pins bounded by 8 ns) | sign-off on route-7 and top-route-4 |
-| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup -0.620 ns (slow), hold -0.043 ns (fast, link inputs into quad registers) | `make signoff-flat-timing` on route-7 and top-route-4 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-7 and top-route-4 |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-7 and top-route-4 |
-| Power, typical corner, sustained workload | about 250 mW assumed | 340.0 mW (each quad 78.1 mW) | sign-off on top-route-4 and route-7 |
-| Static IR drop | quad 0.6%, top 1.0% | quad 0.039%, top 0.859% | sign-off on route-7 and top-route-4 |
-| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.033% at 42.4 mW (activity of u_quad0); top 0.460% at 181.9 mW, an estimate because the quads' BIST power is entered by hand (about 0.54% with the SRAMs' access energy counted in full) | `make signoff-bist-quad`, `signoff-bist-top` on route-7 and top-route-4 (record "IR drop in BIST at both levels") |
-| Quad utilization | 53% | 55.7% after routing (sign-off), 55.5% by the floorplan check's count | route-7 |
-| Hold-buffer area | under 10% of cell area | quad 0.48%, top 0.09% | `make signoff-hold-quad`, `-top` on route-7 and top-route-4 |
-| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-7 and top-route-4 |
-| Slew, capacitance, fanout | Liberty's | quad one slew miss (SRAM address pin); top 7 slew and 17 capacitance misses on crossbar nets | sign-off on route-7 and top-route-4 |
-| Port buffers | at every port | quad all; top none at 1,300 ports beside the quads | sign-off on route-7 and top-route-4 |
-| Clock skew and insertion, typical corner | (reported) | quad 0.285 ns skew, 1.373 ns mean; top 0.367 ns skew, 2.121 ns mean | `scripts/clock_report.py` on route-7 and top-route-4 |
-| SRAM clock lead in the quad, typical corner | about 0.5 ns | 0.541 to 0.557 ns | `scripts/clock_report.py` on route-7 |
-| Quad registers against top registers, typical corner | within 0.25 ns | -0.205 to -0.301 ns (u_quad0 and u_quad1 fail) | `scripts/clock_report.py` on top-route-4 |
-| Channel between north and south quads | at most 40 um | 34.9 um | floorplan check on top-route-4 |
-| Aspect ratio, quad and top | 1.1 and 1.3 | 1.10 and 1.35 | floorplan check on route-7 and top-route-4 |
-| Scan chains, balance within 5% at each level | 20 chains | quad 1,528 / 1,527 (0.07%), top 369 / 368 (0.27%) | `scan.rpt` of route-7 and top-route-4 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-7 and top-route-4 |
-| BIST through the TAP on the final netlists, fault-free and with a planted fault | both pass | 2 of 2 | `make signoff-bist-netlist` on top-route-4 |
-| No unknown control output after reset (four-state) | none | 9 of 9 checks pass | `make signoff-reset-x` on top-route-4 |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 86.7% and 80% | sign-off on route-7 and top-route-4 |
-| Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | `runs/10_coverage.rst`, sign-off coverage |
-| Cells | quad 28,000, top 34,000 (ceilings) | quad 37,005, top 25,346 without synthesis buffers | sign-off on route-7 and top-route-4 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -0.112 ns (3 endpoints, spine input to egress register), top -0.333 ns (15 endpoints, crossbar inputs) | sign-off on route-10 and top-route-5 |
+| Hold slack, every corner | 0 ns | quad +0.042 ns, top +0.029 ns | sign-off on route-10 and top-route-5 |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.49 ns; top passes (flow +1.101 ns) | sign-off on route-10 and top-route-5 |
+| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup -0.275 ns (func, slow); hold +0.036 ns (fast) and +0.140 ns (slow); shift passes | `make signoff-flat-timing` on route-10 and top-route-5 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-10 and top-route-5 |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-10 and top-route-5 |
+| Power, typical corner, sustained workload | about 250 mW assumed | 342.1 mW (each quad 77.5 mW) | sign-off on top-route-5 and route-10 |
+| Static IR drop | quad 0.6%, top 1.0% | quad 0.038%; top 0.823% (`--only power,ir` after the run's supply points were moved to the new die; the run itself failed on them) | sign-off on route-10 and top-route-5 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.033% at 42.4 mW, top 0.460% at 181.9 mW (estimate: the quads' BIST power entered by hand) | `runs/19_bist_ir.rst`, on route-7 and top-route-4 |
+| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-10 and top-route-5 |
+| Quad utilization | 53% | 52.8% (sign-off) | route-10 |
+| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-10 and top-route-5 |
+| Slew, capacitance, fanout | Liberty's | quad one capacitance miss (329.9 fF against 300 fF); top three capacitance misses (worst 656.8 fF against 600 fF) | sign-off on route-10 and top-route-5 |
+| Port buffers | at every port | quad all; top all but the 16 scan outputs that the quads drive | sign-off on route-10 and top-route-5 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-10 and top-route-5 |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 86.7% and 80% | sign-off on route-10 and top-route-5 |
+| Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | sign-off coverage |
+| Cells | quad 28,000, top 34,000 (ceilings) | quad 37,005, top 25,995 without synthesis buffers | sign-off on route-10 and top-route-5 |
+| Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `runs/18_alloc_iterations.rst` |
 
-The flow's timing after routing now reads the extraction with sign-off's capacitance at each corner,
-and its figures equal sign-off's on route-7 and top-route-4.
+Items that the table does not show (BIST on the netlists, reset-x, floorplan, hold area and clock
+reports) are listed with their results in `runs/22_clean_make_signoff.rst`.
 
 Figures from the flow's own extraction are marked as such; the others are sign-off's.
 
@@ -64,34 +58,48 @@ report, a review row or a failing test.
 | `xbar_quad` | 47,937 cells, 806,523 um2 | four SRAMs, 385,067 um2 | route-5 final database |
 | `lagan_xbar` | 36,126 cells, 387,607 um2 | four quads, 8,735,800 um2 | top-route-1 final database |
 
-The final databases of route-7 and top-route-4 hold 807,486 um2 and 389,221 um2 of standard cells
-(sign-off's cell area).
+After freeze the crossbar's select register was kept in three copies, one for each group of three
+slices, with its reason from top-route-4's slack report (`runs/20_select_copies.rst`).
 
-At 53% utilization and 1.1 to 1, the quad's 1,191,590 um2 give a core of 1,573 by 1,430 um and,
-with the row margins, a die of 1,583 by 1,445 um. Four such quads, 45 um ring margins, a 40 um
-channel and a 1.3 aspect ratio give a top of 3,925 by 3,020 um, with a spine of 669 um. The routed
-top needs a wider spine than that (800 um, `runs/14_top_route.rst`), which on the quads of 1,550 by
-1,409 um gives the present 3,990 by 2,946 um (1.35 to 1).
+The outline of RTL freeze is 1,583 by 1,445 um for the quad (53% utilization at 1.1 to 1) and at
+most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um ring margins, a
+12 um channel, a 30 um strip of port buffers beside each side's quads and a 724 um spine
+(`runs/21_outline_floorplans.rst`).
 
 ## Open items
 
-- Top setup on the crossbar (-0.620 ns): placement buffers the allocator's select fanout into chains
-  of sg13g2_buf_1, and the top's ECO only resizes cells; its sizing also stalls on the quads' reset
-  pins as the flow's own mode times them (`runs/16_top_route_4.rst`).
-- The top's tree balances the quads against the top's registers at placement; routed, the quads'
-  registers lead by 0.20 to 0.30 ns at typical. From this come the top's output hold misses (-0.041 ns
-  at the slow corner), the flat hold misses on link inputs (-0.043 ns at the fast corner) and the
-  clock report's two failing quad offsets (`runs/17_make_signoff.rst`).
-- Quad setup (-0.127 ns, 16 endpoints): the ECO's sizing margin is held to 0.1 ns, since 0.3 ns left its
-  incremental global route congested (`runs/15_flat_timing_and_corner_parasitics.rst`).
-- The top buffers none of its 1,300 ports beside the quads; the quad's utilization is 55.7% against
-  53%; one SRAM address pin of the quad misses slew by 43 ps.
-- The BIST variant of the top's sign-off ran only its bench, power and IR checks (top-route-4).
-- `make signoff` ran on a build whose layouts were already up to date, not from a clean checkout;
-  route-7's ECO ran in a session of its own from route-6's routed database and was placed into the
-  build (`runs/15_flat_timing_and_corner_parasitics.rst`).
-- The bench never overrides `ALLOC_ITERS`, so two and three iterations were run only with the default
-  edited in a private copy.
+- Quad setup (-0.112 ns): spine inputs carry hold buffers, since their budget's minimum is 0 ns
+  against the mean arrival, and a long wire to the egress registers; the ECO times the nets that its
+  repair on global routes gave new pins with no wire.
+- Top setup (-0.333 ns): each quad's port buffer drives the top's wire to the crossbar from a spread
+  spine pin (245 fF). A buffer at the top's end of each crossbar input, or a stronger quad port
+  buffer, is the next step.
+- The top's clock balance spans 1.3 to 1.7 ns of clock path that the quads and the top's registers
+  do not share, which costs about 0.3 ns of the 5% derate on every path between the levels. Sharing
+  the trunk is the next step.
+- Top crossings: the scan stitching puts a synchronizer's first stage ahead of a lockup latch.
+- Top electrical: three capacitance misses and the 16 scan outputs that the quads drive without a
+  port buffer. Quad electrical: one capacitance miss.
+- Changes after the closing run, not yet in a clean-checkout run: the scan inputs' paths into pclk
+  and tck flops are untimed outside shift mode (top-trial-3: global-route setup from -0.876 to
+  -0.012 ns), and the top's east supply points follow the 4,040 um die (IR drop 0.823% on
+  top-route-5's layout).
+- Hand-off view checks: the quad's slow Liberty output arcs sit 0.637 ns from sign-off's port
+  slacks, and the top's typical and fast Liberty clock paths 1.40 and 0.90 ns short of sign-off's;
+  the integration notes' generated tables still show route-7 and top-route-4.
+- The quads' BIST power in the top's BIST IR run is entered by hand from the quad's BIST run.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 6b3521e's clean-checkout `make signoff` (route-10 and
+top-route-5). **It is not signed off.** `signoff run --release` on the quad ends `SIGNOFF FAIL`
+(failed: slack, electrical, record; the record check compares with the previous run's records),
+and the top's sign-off is `SIGNOFF FAIL` with crossings and IR drop failing, as listed above.
+
+What is delivered: both levels' GDS, netlists and hand-off views from `make handoff` (LEF, Liberty
+at three corners, SPEF at three corners, an SDC for each mode, chain-order files), the test note
+(`doc/test.rst`), the integration notes (`doc/integration.rst`), and the records in `runs/`. The
+misses are those of the open items above, each with its row in `signoff/pending`.
 
 ## Using the repository
 
