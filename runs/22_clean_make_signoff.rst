@@ -121,8 +121,35 @@ Flat timing, both levels with sign-off's netlists and parasitics:
    shift    fast_1p32V_m40C       5.982         0.000      0.036         0.000
    flat_timing: 5 passed, 3 failed
 
-(capture and bist read as func.) Scan shift passed through all 4 quad chains
-and all 20 chains of the block.
+(capture and bist read as func.) The project's own items:
+
+.. code-block:: text
+
+   signoff-quad OPEN 859 s
+   signoff-top FAIL 1478 s
+   signoff-flat-timing FAIL 103 s
+   signoff-scan-shift-quad PASS 51 s
+   signoff-scan-shift-top PASS 400 s
+   signoff-bist-netlist PASS 465 s
+   signoff-reset-x PASS 35 s
+   signoff-floorplan-quad PASS 4 s
+   signoff-floorplan-top PASS 8 s
+   signoff-hold-quad PASS 4 s
+   signoff-hold-top PASS 4 s
+   signoff-clock-quad PASS 85 s
+   signoff-clock-top PASS 63 s
+   signoff-alloc-iters PASS 183 s
+
+Scan shift passed through all 4 quad chains and all 20 chains of the block,
+and BIST through the TAP passed on the netlists fault-free and with a planted
+fault (21 checks each). The floorplan check counts 52.7% for the quad (13 of
+13 passed) and passes all 20 top checks. Hold buffers take 1.29% of the quad's
+cell area and 0.25% of the top's. The top's clock report, which failed on
+top-route-4, passes: each quad's registers come 0.081 to 0.086 ns after the
+top's mean at the typical corner (0.25 ns allowed), and the top's registers
+spread over 0.333 ns there. The BIST variants of both levels (``signoff-bist-quad``
+and ``signoff-bist-top``) ran after these; their results are in the build's
+summary and were not read for this record.
 
 The hand-off views were built from this run's layouts (``make handoff``) and
 checked with ``scripts/check_views.py``. The quad passed 24 of 25 checks: its

@@ -42,8 +42,10 @@ below list them with the changes that came after the run.
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 37,005, top 25,995 without synthesis buffers | sign-off on route-10 and top-route-5 |
 | Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `runs/18_alloc_iterations.rst` |
 
-Items that the table does not show (BIST on the netlists, reset-x, floorplan, hold area and clock
-reports) are listed with their results in `runs/22_clean_make_signoff.rst`.
+In the same run BIST through the TAP passed on the netlists fault-free and with a planted fault, the
+four-state reset check, the floorplan checks (quad 52.7%), the hold-area checks (quad 1.29%, top
+0.25% of cell area) and both clock reports passed; each quad's registers come 0.081 to 0.086 ns
+after the top's mean at the typical corner (`runs/22_clean_make_signoff.rst`).
 
 Figures from the flow's own extraction are marked as such; the others are sign-off's.
 
