@@ -139,6 +139,11 @@ Flat timing, both levels with sign-off's netlists and parasitics:
    signoff-clock-quad PASS 85 s
    signoff-clock-top PASS 63 s
    signoff-alloc-iters PASS 183 s
+   signoff-bist-quad PASS 444 s
+   signoff-bist-top FAIL 220 s
+   signoff: 12 passed, 1 open, 3 failed
+
+The whole run took 183 minutes (10,982 s) and exited with an error.
 
 Scan shift passed through all 4 quad chains and all 20 chains of the block,
 and BIST through the TAP passed on the netlists fault-free and with a planted
@@ -147,9 +152,12 @@ fault (21 checks each). The floorplan check counts 52.7% for the quad (13 of
 cell area and 0.25% of the top's. The top's clock report, which failed on
 top-route-4, passes: each quad's registers come 0.081 to 0.086 ns after the
 top's mean at the typical corner (0.25 ns allowed), and the top's registers
-spread over 0.333 ns there. The BIST variants of both levels (``signoff-bist-quad``
-and ``signoff-bist-top``) ran after these; their results are in the build's
-summary and were not read for this record.
+spread over 0.333 ns there. In BIST the quad drew 42.62 mW with an IR drop of
+0.028% (its limit 0.6%). The top's BIST run failed on the same supply points
+as its workload run (183.0 mW, with the quads at the 42.36 mW entered by hand
+from the quad's BIST run of route-7, within 1% of route-10's). With the supply
+points moved, ``signoff run signoff/lagan_xbar_bist.toml --only bench,power,ir``
+on top-route-5 reads 0.448% at 183.0 mW, an estimate for the quads' share.
 
 The hand-off views were built from this run's layouts (``make handoff``) and
 checked with ``scripts/check_views.py``. The quad passed 24 of 25 checks: its
@@ -160,3 +168,20 @@ register. Neither level's tables in the integration notes were renewed, since
 the script renews them only when every check passes, so they still show
 route-7 and top-route-4. Both chain-order files traced their chains (quad 6
 checks, top 22 checks passed).
+
+Release run
+-----------
+
+``signoff run signoff/NAME.toml --release`` on the same layouts, each with its
+own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL xbar_quad (not signed off): 26 passed; failed: slack, electrical, record;
+     not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL lagan_xbar (not signed off): 25 passed; failed: crossings, ir, slack,
+     electrical, levels; not applicable: lock, frozen, rebuilt, faults
+
+The quad's release run ran before the clean run wrote ``runs/signoff.csv``, so
+its record check compared with route-7's records.
+

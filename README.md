@@ -30,7 +30,7 @@ below list them with the changes that came after the run.
 | Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-10 and top-route-5 |
 | Power, typical corner, sustained workload | about 250 mW assumed | 342.1 mW (each quad 77.5 mW) | sign-off on top-route-5 and route-10 |
 | Static IR drop | quad 0.6%, top 1.0% | quad 0.038%; top 0.823% (`--only power,ir` after the run's supply points were moved to the new die; the run itself failed on them) | sign-off on route-10 and top-route-5 |
-| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.033% at 42.4 mW, top 0.460% at 181.9 mW (estimate: the quads' BIST power entered by hand) | `runs/19_bist_ir.rst`, on route-7 and top-route-4 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.028% at 42.6 mW; top 0.448% at 183.0 mW (estimate: the quads count with the BIST power entered by hand from the quad's BIST run; `--only bench,power,ir` with the supply points moved to the new die) | `make signoff-bist-quad` and `signoff/lagan_xbar_bist.toml` on route-10 and top-route-5 |
 | Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-10 and top-route-5 |
 | Quad utilization | 53% | 52.8% (sign-off) | route-10 |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-10 and top-route-5 |
@@ -94,9 +94,10 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 ## Release 1.0
 
 Release 1.0 is the layout of commit 6b3521e's clean-checkout `make signoff` (route-10 and
-top-route-5). **It is not signed off.** `signoff run --release` on the quad ends `SIGNOFF FAIL`
-(failed: slack, electrical, record; the record check compares with the previous run's records),
-and the top's sign-off is `SIGNOFF FAIL` with crossings and IR drop failing, as listed above.
+top-route-5). **It is not signed off.** `signoff run --release` on the release's layouts ends
+`SIGNOFF FAIL` at both levels: the quad with 26 checks passed and slack, electrical and record
+failed (it ran before the clean run renewed `runs/signoff.csv`), and the top with 25 passed and
+crossings, IR drop, slack, electrical and levels failed.
 
 What is delivered: both levels' GDS, netlists and hand-off views from `make handoff` (LEF, Liberty
 at three corners, SPEF at three corners, an SDC for each mode, chain-order files), the test note
