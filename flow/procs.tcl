@@ -404,6 +404,37 @@ proc unbuffer_scan_outputs {} {
   log "$removed scan output buffers removed"
 }
 
+# Buffer each output that a partition drives with no buffer between
+# Top-route-5's sign-off counted the quads' scan outputs scan_out[0] to scan_out[15] as ports with no
+# buffer: buffer_ports gave them one, and setup repair took it out again. Marked dont_touch, such a
+# buffer stopped repair_design in placement (RSZ-3006), so the last ECO pass puts one back at the
+# port, inside the core, where none is left.
+proc buffer_block_outputs {cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || ![[[[lindex $drivers 0] getInst] getMaster] isBlock]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    incr added
+    insert_buffer -buffer_cell $cell -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name block_output_buffer_$added -net_name block_output_buffer_${added}_net
+  }
+  log "buffered $added outputs that a partition drives with no buffer between"
+}
+
 # Count the drivers that the timer has no parasitics for, leaving out drivers of nets without loads
 # (the tree's dummy loads, an unread input)
 proc unannotated_drivers {} {

@@ -121,14 +121,27 @@ $(2)/8_route.spef: $(2)/8_route.odb $(FLOW_REPO)/flow/extract.tcl
 	  -exit flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
 $(2)/9_eco.odb: $(2)/8_route.odb $(2)/8_route.spef $(2)/eco.digest
 	@echo "flow: $(1) ECO"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) $(OPENROAD) -threads $(THREADS_$(1)) \
-	  -exit flow/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_ECO_SOURCE=8_route FLOW_ECO_STAGE=9_eco $(OPENROAD) \
+	  -threads $(THREADS_$(1)) -exit flow/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
 	@grep "^flow:" $(2)/eco.log | tail -4
 
-# Final database, netlists and DEF from the ECO stage
-$(2)/final.odb: $(2)/9_eco.odb $(FLOW_REPO)/flow/final.tcl
+# Second ECO pass: size on the extracted wires of the routed ECO, where every net has its wire
+$(2)/size.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/size.tcl \
+	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/9_eco.spef: $(2)/9_eco.odb $(FLOW_REPO)/flow/extract.tcl
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_EXTRACT_STAGE=9_eco $(OPENROAD) -threads $(THREADS_$(1)) \
+	  -exit flow/extract.tcl > $(2)/extract_eco.log 2>&1 || { tail -20 $(2)/extract_eco.log; exit 1; }
+$(2)/10_size.odb: $(2)/9_eco.odb $(2)/9_eco.spef $(2)/size.digest
+	@echo "flow: $(1) sizing on the routed ECO"
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_ECO_SOURCE=9_eco FLOW_ECO_STAGE=10_size $(OPENROAD) \
+	  -threads $(THREADS_$(1)) -exit flow/eco.tcl > $(2)/size.log 2>&1 || { tail -20 $(2)/size.log; exit 1; }
+	@grep "^flow:" $(2)/size.log | tail -4
+
+# Final database, netlists and DEF from the second ECO pass
+$(2)/final.odb: $(2)/10_size.odb $(FLOW_REPO)/flow/final.tcl
 	@echo "flow: $(1) final database"
-	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_FINAL_SOURCE=9_eco $(OPENROAD) -threads $(THREADS_$(1)) \
+	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_FINAL_SOURCE=10_size $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/final.tcl > $(2)/final.log 2>&1 || { tail -20 $(2)/final.log; exit 1; }
 
 # Stream the GDS from the final DEF with the cells' and macros' own layouts
@@ -147,7 +160,7 @@ $(2)/final.gds: $(2)/final.odb $(8)
 $(2)/timing.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/timing.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
 	  $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
-$(foreach stage,4_global 5_place 6_cts 7_groute 8_route 9_eco,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
+$(foreach stage,4_global 5_place 6_cts 7_groute 8_route 9_eco 10_size,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
 endef
 
 # Cells' layouts and abstracts for streaming
@@ -263,8 +276,8 @@ $(FLOW_REPO)/runs/%_routed.png: $(FLOW_BUILD)/%/final.gds
 	@$(PYTHON_EXE) $(FLOW_REPO)/flow/routed_picture.py $< $@ $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # Levels
-flow-final-quad: $(QUAD_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/9_eco_$(mode).txt)
-flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/9_eco_$(mode).txt)
+flow-final-quad: $(QUAD_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/10_size_$(mode).txt)
+flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/10_size_$(mode).txt)
 flow-cts-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/6_cts_$(mode).txt)
 flow-groute-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/7_groute_$(mode).txt)
 flow-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/5_place_$(mode).txt)

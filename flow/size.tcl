@@ -1,0 +1,23 @@
+# Sizing on the routed ECO
+
+# The first ECO pass sizes on the extracted wires of the routed database, but the nets that its
+# repair on global routes added or gave new pins have no extracted wire there, so it times them as
+# if they had none. Route-10's quad closed at +0.300 ns in the flow and read -0.112 ns at sign-off,
+# with a hold buffer and an upsized buffer on such nets in its worst path, and top-route-5 read
+# -0.333 ns with an sg13g2_a22oi_1 driving 176 fF. In this pass every timed net has its extracted
+# wire at each corner's capacitance. Sizing keeps every net, so only the resized cells move and
+# only the nets on their pins are routed again. The margin covers the flow's own mode, in which
+# route-10's routed ECO read -0.027 ns where sign-off's func mode read -0.112 ns.
+set size_setup_margin 0.2
+
+# Put back the buffers that outputs driven by a partition lost
+buffer_block_outputs sg13g2_buf_2
+
+# Repair slew and capacitance
+repair_design -slew_margin 15 -cap_margin 15
+
+# Size for setup, then hold
+repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap
+repair_timing -hold -hold_margin 0.03 -setup_margin $size_setup_margin -max_buffer_percent 2
+log "after sizing on the routed ECO's extracted wires: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
