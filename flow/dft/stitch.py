@@ -358,7 +358,8 @@ def shorten(path, start, end):
 
 # Group a chain by clock: the other clocks by size, then the main clock, so that the chain ends there
 # Each clock's segment is shortened on its own. A falling-edge flop goes between two rising flops
-# of its own clock, next to the nearer one.
+# of its own clock, next to the nearer one. No synchronizer's first stage is followed by a lockup
+# latch, since the latch would be a second load of that stage.
 def group_domains(sequence, start, end):
     present = {}
     for flop in sequence:
@@ -369,9 +370,24 @@ def group_domains(sequence, start, end):
     for number, domain in enumerate(rising):
         origin = start if not grouped else (grouped[-1]["x"], grouped[-1]["y"])
         segment = shorten(present[domain], origin, end if number == len(rising) - 1 else None)
+        # End no segment on a synchronizer's first stage, since the lockup latch behind it would be
+        # a second load of that stage: top-route-5's crossings check failed on the core-reset
+        # synchronizer's first stage ahead of scan_lockup_18_0. Its first stages move ahead of the
+        # last flop that is none.
+        last = max((index for index, flop in enumerate(segment) if not FIRST_STAGE.search(flop["name"])), default=None)
+        if last is None:
+            fail(f"the {domain_name(domain)} segment holds only synchronizer first stages")
+        if last < len(segment) - 1:
+            segment = segment[:last] + segment[last + 1:] + [segment[last]]
+            log(f"segment of {domain_name(domain)} ends on {segment[-1]['name']} in place of a synchronizer's first stage")
         falling = present.get((domain[0], True), [])
+        # The lockup latch ahead of a falling-edge flop loads the flop before it, so that flop is no
+        # synchronizer's first stage (top-route-5 put tap_tdo behind the core-reset synchronizer's).
         for flop in falling:
-            nearest = min(range(len(segment) - 1),
+            places = [index for index in range(len(segment) - 1) if not FIRST_STAGE.search(segment[index]["name"])]
+            if not places:
+                fail(f"no place for the falling-edge flop {flop['name']} behind a flop that is no first stage")
+            nearest = min(places,
                           key=lambda index: abs(segment[index]["x"] - flop["x"]) + abs(segment[index]["y"] - flop["y"]))
             segment.insert(nearest + 1, flop)
         grouped.extend(segment)
