@@ -64,22 +64,22 @@ output_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = "al_*"
-input_ns = [0.0, 6.0]
+input_ns = [0.1, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "xb_*"
-input_ns = [0.0, 6.0]
+input_ns = [0.1, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 6.0]
+input_ns = [0.1, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "bist_*"
-input_ns = [0.0, 6.0]
+input_ns = [0.1, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
