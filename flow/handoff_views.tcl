@@ -99,6 +99,79 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model.tmp
 set fh [open $model.tmp]
 set text [read $fh]
 close $fh
+
+# Read each clock's earliest and latest sink at its own pin
+# write_timing_model picks the latest sink by its latency with a quad's own clock tree path added, but
+# writes only the part up to the quad's clock pin. Where the quads' registers come after the top's, the
+# model's latest sink was then a quad's clock pin (0.889 ns for 2.201 ns at the typical corner of the
+# clean run), so the tree paths are taken from report_clock_latency, which leaves the quads' own out.
+# Remove the SDC's derates first, which write_timing_model leaves out on its own.
+unset_timing_derate
+set tree_paths {}
+foreach clock [get_clocks *] {
+  set name [get_property $clock name]
+  sta::redirect_string_begin
+  report_clock_latency -clock $name -digits 5
+  set report [sta::redirect_string_end]
+  set edges {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+      set edges "$from $to"
+    } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+source latency\s*$} $line -> early late]} {
+      if {$early != 0 || $late != 0} {
+        error "report_clock_latency gives $name a source latency of $early and $late ns"
+      }
+    } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency\s*$} $line -> early late]} {
+      if {$edges eq ""} {
+        error "report_clock_latency of $name: latency before any edge: $line"
+      }
+      dict set tree_paths $name $edges min $early
+      dict set tree_paths $name $edges max $late
+      set edges {}
+    }
+  }
+}
+
+# Write the tree paths into the clock pins
+# A positive unate arc's cell_rise is the rising clock at a rising sink, a negative unate arc's the falling
+# clock at a rising sink.
+set lines {}
+set pin {}
+set sense {}
+set type {}
+set table {}
+set replaced 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type {}
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set sense {}
+    set type {}
+  } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+  } elseif {$type in {min_clock_tree_path max_clock_tree_path}
+            && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+    set to [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    set from [expr {$sense eq "positive_unate" ? $to : ($to eq "rise" ? "fall" : "rise")}]
+    set limit [expr {$type eq "min_clock_tree_path" ? "min" : "max"}]
+    if {![dict exists $tree_paths $pin "$from $to" $limit]} {
+      error "report_clock_latency gives no $limit latency of $pin from $from to $to for its $type"
+    }
+    set latency [dict get $tree_paths $pin "$from $to" $limit]
+    if {abs($latency - $value) > 0.0005} {
+      log "$pin $type $table [format %.3f $value] ns replaced by [format %.3f $latency] ns"
+    }
+    set line "$head[format %.5f $latency]$tail"
+    incr replaced
+  }
+  lappend lines $line
+}
+if {!$replaced} {
+  error "no clock tree path in [file tail $model.tmp]"
+}
+set text [join $lines \n]
+
 set fh [open $model w]
 puts $fh "/* Timing model of the routed $design ($corner corner) with extracted parasitics, func mode */"
 puts $fh "/* No derates and no driving cells on the inputs: apply your own on-chip variation. */"

@@ -16,13 +16,14 @@ EDGES = ("west", "east", "south", "north")
 # Tolerances
 # Shapes are compared to the database unit. The clock tree path of the model and sign-off's latest
 # register differ by the clock port's driving cell alone, which the means measure, so 10 ps covers
-# rounding. Output arcs are compared port against port after the derate, and the offset common to
-# a clock is bounded by the driving cell, the derates and the pessimism removal on the reference
-# register that the model leaves out (0.43 ns of driving cell at the quad's slow corner).
+# rounding. Output arcs are compared port against port after the derate. The offset common to a
+# clock is what is left once the driving cell, derated, is added to the model and sign-off's
+# reference register is taken at its derated arrival. On the clean run it was -0.02 to -0.10 ns at
+# both levels, because the models' output arcs already hold the SDC's 20 fF that the check adds again.
 SHAPE_UM = 0.001
 CLOCK_NS = 0.01
 PORT_NS = 0.1
-OFFSET_NS = 0.5
+OFFSET_NS = 0.15
 
 RESULTS = []
 
@@ -466,8 +467,17 @@ def check_clocks(liberty, rows, means):
     return not problems, detail if not problems else "; ".join(problems)
 
 
-def port_offsets(liberty, rows, sdc):
+def drivers(rows, means):
+    sinks = {}
+    for row in rows:
+        if row[0] == "sink":
+            sinks.setdefault(row[1], []).append(float(row[3]))
+    return {clock: statistics.fmean(sinks[clock]) - means[clock] for clock in sinks if clock in means}
+
+
+def port_offsets(liberty, rows, sdc, means):
     references = {row[1]: float(row[3]) for row in rows if row[0] == "reference"}
+    driver = drivers(rows, means)
     offsets = {}
     missing = []
     for row in rows:
@@ -484,18 +494,25 @@ def port_offsets(liberty, rows, sdc):
         load = liberty[port]["capacitance"] + sdc["load"].get(port, 0.0) / 1000.0
         values = [lookup(arc[edge], load) for arc in arcs for edge in ("cell_rise", "cell_fall") if edge in arc]
         slack = float(row[4])
+        if clock not in driver:
+            raise ValueError(f"no mean clock arrival of {clock} in the views to measure its driving cell")
+
+        # Time the reference register as sign-off does, late for setup and early for hold
         if setup:
-            model = max(values) * sdc["derate"]["late"]
-            signoff = sdc["period"][clock] - sdc["uncertainty"][(clock, "setup")] - delay + references[clock] - slack
+            derate = sdc["derate"]["late"]
+            model = (max(values) + driver[clock]) * derate
+            signoff = (sdc["period"][clock] - sdc["uncertainty"][(clock, "setup")] - delay
+                       + references[clock] * derate - slack)
         else:
-            model = min(values) * sdc["derate"]["early"]
-            signoff = slack + references[clock] + sdc["uncertainty"][(clock, "hold")] - delay
+            derate = sdc["derate"]["early"]
+            model = (min(values) + driver[clock]) * derate
+            signoff = slack + references[clock] * derate + sdc["uncertainty"][(clock, "hold")] - delay
         offsets.setdefault((row[2], clock, delay), {})[port] = signoff - model
     return offsets, missing
 
 
-def check_outputs(liberty, rows, sdc):
-    offsets, missing = port_offsets(liberty, rows, sdc)
+def check_outputs(liberty, rows, sdc, means):
+    offsets, missing = port_offsets(liberty, rows, sdc, means)
     if not offsets:
         return False, "sign-off times no output port"
     problems = [f"{len(missing)} timed outputs without a clock arc ({', '.join(missing[:3])})"] if missing else []
@@ -511,7 +528,8 @@ def check_outputs(liberty, rows, sdc):
             problems.append(f"{kind} {clock}: {worst} is {ports[worst] - middle:+.3f} ns off the others")
         if abs(middle) > OFFSET_NS:
             problems.append(f"{kind} {clock}: common offset {middle:+.3f} ns")
-    detail = f"{count} port checks, within {PORT_NS} ns of their group and {OFFSET_NS} ns in common; " + "; ".join(parts)
+    detail = (f"{count} port checks with the driving cell added, within {PORT_NS} ns of their group and {OFFSET_NS} ns "
+              f"in common; " + "; ".join(parts))
     return not problems, detail if not problems else "; ".join(problems[:5]) + " | " + detail
 
 
@@ -789,7 +807,8 @@ def main():
         if lef:
             run(f"lib/{corner}/pins", check_liberty_pins, libraries[corner], lef)
         run(f"lib/{corner}/clocks", lambda: check_clocks(libraries[corner], rows, read_means(f"{args.layout}/views", design, corner)))
-        run(f"lib/{corner}/outputs", check_outputs, libraries[corner], rows, sdc)
+        run(f"lib/{corner}/outputs", lambda: check_outputs(libraries[corner], rows, sdc,
+                                                            read_means(f"{args.layout}/views", design, corner)))
         run(f"lib/{corner}/inputs", check_inputs, libraries[corner], rows, sdc)
 
     # Check parasitics and constraints against sign-off's
