@@ -104,30 +104,50 @@ close $fh
 # write_timing_model picks the latest sink by its latency with a quad's own clock tree path added, but
 # writes only the part up to the quad's clock pin. Where the quads' registers come after the top's, the
 # model's latest sink was then a quad's clock pin (0.889 ns for 2.201 ns at the typical corner of the
-# clean run), so the tree paths are taken from report_clock_latency, which leaves the quads' own out.
+# clean run). report_clock_latency ranks the sinks the same way but keeps the latency without the quad's
+# part, so the sink it reports depends on the order in which it visits them (2.028 ns for 2.201 ns in the
+# same run). The tree paths are therefore taken from the arrivals at the register clock pins.
 # Remove the SDC's derates first, which write_timing_model leaves out on its own.
 unset_timing_derate
+sta::worst_slack_cmd max
 set tree_paths {}
-foreach clock [get_clocks *] {
-  set name [get_property $clock name]
-  sta::redirect_string_begin
-  report_clock_latency -clock $name -digits 5
-  set report [sta::redirect_string_end]
-  set edges {}
-  foreach line [split $report \n] {
-    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
-      set edges "$from $to"
-    } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+source latency\s*$} $line -> early late]} {
-      if {$early != 0 || $late != 0} {
-        error "report_clock_latency gives $name a source latency of $early and $late ns"
+set sinks {}
+set data_paths 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  foreach to {rise fall} {
+    foreach limit {min max} {
+      set paths [$vertex path_iterator $to $limit]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (\w+)\)} $tag -> name mark kind]} {
+          incr data_paths
+          continue
+        }
+        if {$kind ne "prop"} {
+          error "[get_full_name $pin] has an ideal clock path: $tag"
+        }
+        set from [expr {$mark eq "^" ? "rise" : "fall"}]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $name] time $from]}]]
+        set key [list $name "$from $to" $limit]
+        if {![dict exists $tree_paths {*}$key]
+            || ($limit eq "max" ? $latency > [dict get $tree_paths {*}$key] : $latency < [dict get $tree_paths {*}$key])} {
+          dict set tree_paths {*}$key $latency
+          dict set sinks {*}$key [get_full_name $pin]
+        }
       }
-    } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency\s*$} $line -> early late]} {
-      if {$edges eq ""} {
-        error "report_clock_latency of $name: latency before any edge: $line"
-      }
-      dict set tree_paths $name $edges min $early
-      dict set tree_paths $name $edges max $late
-      set edges {}
+      $paths finish
+    }
+  }
+}
+if {$data_paths} {
+  log "$data_paths paths at register clock pins carry no clock and are left out of the tree paths"
+}
+dict for {name edges} $sinks {
+  dict for {edges limits} $edges {
+    dict for {limit sink} $limits {
+      log "$name $edges $limit sink $sink [format %.3f [dict get $tree_paths $name $edges $limit]] ns"
     }
   }
 }
@@ -156,7 +176,7 @@ foreach line [split $text \n] {
     set from [expr {$sense eq "positive_unate" ? $to : ($to eq "rise" ? "fall" : "rise")}]
     set limit [expr {$type eq "min_clock_tree_path" ? "min" : "max"}]
     if {![dict exists $tree_paths $pin "$from $to" $limit]} {
-      error "report_clock_latency gives no $limit latency of $pin from $from to $to for its $type"
+      error "no register clock pin gives a $limit latency of $pin from $from to $to for its $type"
     }
     set latency [dict get $tree_paths $pin "$from $to" $limit]
     if {abs($latency - $value) > 0.0005} {
