@@ -13,8 +13,24 @@ set size_setup_margin 0.2
 # Put back the buffers that outputs driven by a partition lost
 buffer_block_outputs sg13g2_buf_2
 
-# Repair slew and capacitance
+# Repair slew, capacitance and fanout, with strong buffers
+# A buffer that this step adds has new nets with no extracted wire, and global routes cannot stand
+# in for them once the first pass has resized cells (RSZ-0074). In the closing run's quad an added
+# sg13g2_buf_1 split a net of nine loads and, routed, drove 214 fF at a slew of 1.34 ns (-0.770 ns),
+# so each buffer that the repair adds is sized up to sg13g2_buf_8.
+set existing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set existing [$inst getName] 1
+}
 repair_design -slew_margin 15 -cap_margin 15
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $existing [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $strong
+  incr upsized
+}
+log "$upsized buffers added by the repair, each sized to sg13g2_buf_8"
 
 # Size for setup, then hold
 repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
