@@ -32,6 +32,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 log "$upsized buffers added by the repair, each sized to sg13g2_buf_8"
 
+# Size up each driver that still breaks the capacitance limit
+# repair_design left route-10's in_data_q[24] (329.9 fF against 300 fF) and route-11's place14954, an
+# sg13g2_buf_1 driving 314 fF over 700 um, as they were. The next larger cell of the same function
+# keeps the net.
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set resized 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/\w+\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "capacitance violator $name is not in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    set next ""
+    set next_size 0
+    foreach cell [get_lib_cells ${base}_*] {
+      set cell_name [get_name $cell]
+      if {[regexp {^(.*)_(\d+)$} $cell_name -> other_base other] && $other_base eq $base && $other > $size
+          && ($next eq "" || $other < $next_size)} {
+        set next $cell_name
+        set next_size $other
+      }
+    }
+    if {$next eq ""} continue
+    log "[$inst getName] over the capacitance limit: $master to $next"
+    replace_cell [get_cells [$inst getName]] $next
+    incr resized
+  }
+  if {!$resized} break
+}
+
 # Size for setup, then hold
 repair_timing -setup -setup_margin $size_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap

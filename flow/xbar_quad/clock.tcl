@@ -7,6 +7,55 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -distance_between_buffers 150 -apply_ndr none
 repair_clock_nets
 
+# Give each sink that the builder hung on a trunk net far from its driver a buffer of its own
+# Route-11's builder put g_port[0].u_port.bist_a_data[18] on a level-7 net, 700 um from its driver
+# beside that net's leaf buffers, and its clock pin slew read 210 ps at the typical corner against
+# 150 ps. A buf_8 beside the sink takes the far end of the net, as the leaf buffers there do.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_distance [ord::microns_to_dbu 100]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || !$buffers} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_distance} {
+      lappend far_sinks [list $net $sink]
+    }
+  }
+}
+set taps 0
+foreach entry $far_sinks {
+  lassign $entry net sink
+  incr taps
+  set buffer [odb::dbInst_create $block $tap_master clock_tap_$taps]
+  set tap_net [odb::dbNet_create $block clock_tap_${taps}_net]
+  $tap_net setSigType CLOCK
+  $sink disconnect
+  $sink connect $tap_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  lassign [[$sink getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+log "$taps sinks over 100 um from their trunk net's driver given a buffer of their own"
+
 # Take the SRAM clock pins off the delay chains that the builder adds to balance them
 # The chains clock the SRAMs after the registers, against a hold time of 0.72 ns at the slow corner
 # on every SRAM input. At the leaf level the SRAMs come a little ahead of the registers, and the read
