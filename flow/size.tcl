@@ -32,24 +32,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 log "$upsized buffers added by the repair, each sized to sg13g2_buf_8"
 
-# Size up each driver that still breaks the capacitance limit
+# Size up each driver that still breaks the capacitance or slew limit
 # repair_design left route-10's in_data_q[24] (329.9 fF against 300 fF) and route-11's place14954, an
-# sg13g2_buf_1 driving 314 fF over 700 um, as they were. The next larger cell of the same function
-# keeps the net.
+# sg13g2_buf_1 driving 314 fF over 700 um, as they were, and top-route-7's two slew misses of 2.55 ns
+# against 2.507 ns. The next larger cell of the same function keeps the net.
+set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_slew -violators
   set text [sta::redirect_string_end]
-  set resized 0
+  set drivers {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)/\w+\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set inst [[ord::get_db_block] findInst $name]
+    if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin_name]} continue
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} $name]]
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
     }
     if {$inst eq "NULL"} {
-      error "capacitance violator $name is not in the database"
+      error "electrical violator $name is not in the database"
     }
+    set iterm [$inst findITerm $pin_name]
+    if {![$iterm isOutputSignal]} {
+      set inst ""
+      foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set inst [$pin getInst]
+        }
+      }
+      if {$inst eq ""} continue
+    }
+    if {$inst ni $drivers} {
+      lappend drivers $inst
+    }
+  }
+  set resized 0
+  foreach inst $drivers {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
     set next ""
@@ -63,7 +80,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     if {$next eq ""} continue
-    log "[$inst getName] over the capacitance limit: $master to $next"
+    log "[$inst getName] over the capacitance or slew limit: $master to $next"
     replace_cell [get_cells [$inst getName]] $next
     incr resized
   }
