@@ -66,20 +66,20 @@ set_output_delay {*}$at_clk -max 3.2 $link_outputs
 set_output_delay {*}$at_clk -min 0.0 $link_outputs
 
 # Scan ports
-# Outside shift mode the chains carry no tester data, and the ports keep half the clk period.
-set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports scan_in*]
+# Outside shift mode the tester holds the scan inputs still and the chains carry no data, so the
+# inputs keep a nominal 1.0 ns. A scan input's path into the scan pin of a pclk or tck flop is a
+# clock crossing there, bounded like the others below. With half the clk period, scan_in[18], whose
+# chain starts on a tck flop, missed that bound by 1.724 ns (top-trial-2), and a false path in its
+# place left the crossing unbounded, which sign-off's constrained check failed (top-route-7).
+if {$mode eq "shift"} {
+  set scan_in_delay [expr {$clk_period / 2}]
+} else {
+  set scan_in_delay 1.0
+}
+set_input_delay {*}$at_clk -max $scan_in_delay [get_ports scan_in*]
 set_input_delay {*}$at_clk -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0.0 [get_ports scan_out*]
-
-# Outside shift mode scan_en holds every flop on its D pin, so a scan input reaches no register's
-# data. Its path into the scan pin of a pclk or tck flop is timed in shift mode, where the three
-# clocks are timed together. Outside it the crossings' 8 ns bound would measure the clk tree's
-# latency, which the input's budget counts from: scan_in[18], whose chain starts on a tck flop,
-# missed it by 1.724 ns with the top's registers at 4.7 ns (top-trial-2).
-if {$mode ne "shift"} {
-  set_false_path -from [get_ports scan_in*] -to [get_clocks {pclk tck}]
-}
 
 # APB
 set at_pclk [at_mean_arrival pclk]

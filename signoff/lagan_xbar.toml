@@ -133,11 +133,11 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
-# Scan data outside shift mode carries no tester data and keeps half the clk period
+# Scan inputs outside shift mode carry no tester data and keep a nominal 1.0 ns
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_out*"
