@@ -233,6 +233,51 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 409,347
+   * - route-11
+     - quad
+     - clean-checkout make signoff at ae2089f, stopped: spine outputs loaded with 0.2 pF in the flow, spine inputs' minimum 0.1 ns, second ECO pass on the routed ECO's extraction, whose repair_design added an sg13g2_buf_1 timed with no wire; flow's extraction, func
+     - -0.770
+     - -6.649
+     - +0.071
+     - 0
+     - 0
+     - 
+   * - top-route-6
+     - top
+     - same run, on route-11: stitching keeps lockup latches off synchronizer first stages, buffers put back on the 16 scan outputs; one endpoint behind a second-pass sg13g2_buf_1 (250 fF); flow's extraction, func
+     - -1.016
+     - -1.112
+     - +0.075
+     - 0
+     - 0
+     - 
+   * - route-11t
+     - quad
+     - trial from route-11's placement at seven threads: far trunk sinks given their own clock buffer, drivers over the capacitance or slew limit sized up in the routed-ECO pass; sign-off --only slack,clocks,electrical: all pass, hold +0.072
+     - +0.234
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 
+   * - route-12
+     - quad
+     - clean-checkout make signoff at 16b94c0, added buffers of the routed-ECO pass at sg13g2_buf_8; sign-off: FAIL, 25 passed, clocks (one clock pin at 210 ps) and stale slack row fail, one capacitance miss, IR 0.072%, 78.1 mW, utilization 53.3%
+     - +0.196
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 812,946
+   * - top-route-7
+     - top
+     - same run; sign-off: FAIL, 24 passed, constrained (scan_in[18] crossing unbounded) and stale slack and crossings rows fail, two slew and one capacitance miss, IR 0.817%, 343.0 mW; flat timing passes (+0.048, hold +0.028)
+     - +0.014
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 410,686
    * - top-trial-1
      - top
      - 720 um spine, 15 um strips, global route only
@@ -326,3 +371,7 @@ Records:
   route-8 to route-10 and the top trials at global route.
 - ``22_clean_make_signoff.rst``: ``make signoff`` from a clean checkout of
   6b3521e (route-10, top-route-5), the closing run of release 1.0.
+- ``23_routed_sizing_pass.rst``: the second ECO pass that sizes on the routed
+  ECO's own extraction, its trial on route-10 and top-route-5, and route-11.
+- ``24_clean_make_signoff.rst``: ``make signoff`` from a clean checkout of
+  16b94c0 (route-12, top-route-7), and the changes after it.

@@ -1,0 +1,123 @@
+``make signoff`` from a clean checkout (route-12, top-route-7)
+=============================================================
+
+Command, in a fresh clone of commit 16b94c0 with an empty ``build/``, eight
+flow threads::
+
+   make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=8
+
+Every stage of both levels was built in this run from the committed files. The
+quad is route-12 and the top top-route-7. Against route-10 and top-route-5 this
+run has the routed-ECO sizing pass (``23_routed_sizing_pass.rst``), the quad's
+spine outputs loaded with the top's wire in the flow, a 0.1 ns minimum on the
+quad's spine inputs, and the scan stitching that keeps lockup latches off
+synchronizer first stages. The layouts took 145 minutes (quad 58, top 87), while
+a stopped run of the previous commit shared the machine for the first 90. The
+block is not signed off.
+
+.. code-block:: text
+
+   SIGNOFF FAIL xbar_quad (not signed off): 25 passed; failed: slack, clocks; open: electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL lagan_xbar (not signed off): 24 passed; failed: crossings, slack, constrained;
+     open: electrical, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+Slack at both levels and crossings at the top fail only on their pending rows,
+which this run made stale: each check found nothing under its row.
+
+.. code-block:: text
+
+   FAIL  slack        84 of 85 items passed
+         fail pending/*: nothing fails under the pending row xbar_quad:slack: remove the row
+   FAIL  crossings    13 of 14 items passed
+         fail pending/*: nothing fails under the pending row lagan_xbar:crossings: remove the row
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``xbar_quad`` (route-12)
+     - ``lagan_xbar`` (top-route-7)
+   * - Setup, slow corner, func, capture and bist
+     - +0.196 ns (route-10: -0.112)
+     - +0.014 ns (top-route-5: -0.333)
+   * - Hold, every corner
+     - +0.071 ns (fast)
+     - +0.043 ns (fast)
+   * - Setup in shift mode
+     - +15.43 ns
+     - +2.14 ns
+   * - Utilization (sign-off)
+     - 53.3%
+     - 83.5%, quads in
+   * - Cell area (sign-off)
+     - 812,946 um2
+     - 410,686 um2
+   * - Power, typical corner
+     - 78.1 mW
+     - 343.0 mW
+   * - Static IR drop
+     - 0.072%
+     - 0.817%
+   * - DRC, LVS, antenna, routing
+     - clean
+     - clean
+
+The top's tree balanced its registers against the quads' with two stages moved
+on the extracted wires:
+
+.. code-block:: text
+
+   flow: quad registers against the top's before balancing: slow -0.242, typ -0.088, fast -0.022 ns
+   flow: quad registers against the top's after 2 stages moved: slow +0.005, typ +0.066, fast +0.083 ns
+
+Misses
+------
+
+- Quad clocks (no pending row, so FAIL): the tree builder hung
+  ``g_port[0].u_port.bist_a_data[18]`` on the level-7 net
+  ``clknet_7_44__leaf_clk_regs``, 700 um from its driver, and its clock pin
+  slew reads 210.14 ps at the typical corner against 150 ps (1 of 6,111 pins).
+- Quad electrical: ``place14954/X``, an sg13g2_buf_1, drives 314.2 fF against
+  300 fF.
+- Top constrained (no pending row, so FAIL): the SDC's false path from the scan
+  inputs to pclk and tck left the crossing from ``scan_in[18]`` into
+  ``u_control.u_reset_ctrl.u_tap_reset.meta_n``, the tck flop that starts chain
+  18, without a bound.
+- Top electrical: two slew misses at the slow corner (``quad_xb_out_data[192]/D``
+  and its driver ``_34711_/Y`` at 2.55 ns against 2.507 ns) and one capacitance
+  miss (``place17723/X`` at 305.4 fF against 300 fF). The 16 scan outputs that
+  the quads drive now have a buffer.
+- Top levels: the quad's run fails.
+
+Changes after this run
+----------------------
+
+Each was tried on a layout of this session, not in a clean run:
+
+- Far trunk sinks get a clock buffer of their own, and the routed-ECO pass sizes
+  up drivers over the capacitance or slew limit. A quad rebuilt from route-11's
+  placement with both passed clocks 20 of 20, electrical and slack (+0.234 ns)
+  (route-11t, ``23_routed_sizing_pass.rst``).
+- Outside shift mode the scan inputs keep a nominal 1.0 ns in place of the false
+  path. With it, ``signoff run --only constrained,slack,sdc`` on top-route-7
+  passed constrained 33 of 33 and sdc 44 of 44, and setup stayed at +0.014 ns
+  (``scan_in[18]`` to ``meta_n`` at +2.840 ns).
+
+Own checks
+----------
+
+Flat timing, both levels with sign-off's netlists and parasitics, passes in
+every mode:
+
+.. code-block:: text
+
+   mode     corner            setup WNS           TNS   hold WNS           TNS
+   func     slow_1p08V_125C       0.048         0.000      0.200         0.000
+   shift    slow_1p08V_125C       2.304         0.000      0.215         0.000
+   func     fast_1p32V_m40C       2.545         0.000      0.028         0.000
+   shift    fast_1p32V_m40C       5.765         0.000      0.028         0.000
