@@ -121,3 +121,37 @@ every mode:
    shift    slow_1p08V_125C       2.304         0.000      0.215         0.000
    func     fast_1p32V_m40C       2.545         0.000      0.028         0.000
    shift    fast_1p32V_m40C       5.765         0.000      0.028         0.000
+
+The project's own checks passed 13 of 16:
+
+.. code-block:: text
+
+   signoff: signoff-quad               FAIL in 777 s
+   signoff: signoff-top                FAIL in 1243 s
+   signoff: signoff-flat-timing        PASS in 103 s
+   signoff: signoff-scan-shift-quad    PASS in 53 s
+   signoff: signoff-scan-shift-top     PASS in 372 s
+   signoff: signoff-bist-netlist       PASS in 324 s
+   signoff: signoff-reset-x            PASS in 30 s
+   signoff: signoff-floorplan-quad     PASS in 5 s
+   signoff: signoff-floorplan-top      PASS in 4 s
+   signoff: signoff-hold-quad          PASS in 3 s
+   signoff: signoff-hold-top           PASS in 5 s
+   signoff: signoff-clock-quad         PASS in 77 s
+   signoff: signoff-clock-top          PASS in 79 s
+   signoff: signoff-alloc-iters        PASS in 178 s
+   signoff: signoff-bist-quad          PASS in 430 s
+   signoff: signoff-bist-top           FAIL in 1 s
+
+- Floorplan: quad utilization 53.2% against 53% within one point. Hold area:
+  quad 0.96% and top 0.52% of cell area.
+- Clock report: each quad's registers come 0.067 to 0.073 ns after the top's
+  mean at the typical corner (limit 0.25 ns).
+- Quad BIST IR drop: 0.066% at 42.94 mW.
+- ``signoff-bist-top`` stopped before its run: the quads' BIST power entered in
+  ``signoff/lagan_xbar_bist.toml`` (42.36 mW, from route-10) differed from
+  route-12's 42.94 mW by more than 1%. Renewed after the run, the top's BIST
+  run on top-route-7 passed bench, power and IR: 0.462% at 185.5 mW, an
+  estimate, since the quads count only with the entered figure.
+
+Hand-off views were not written in this run (``make handoff`` is separate).

@@ -12,40 +12,55 @@ register bridge, the TAP and the BIST controller.
 ## Status
 
 The design is **not signed off**. The closing run is one `make signoff` from a clean checkout of
-commit 6b3521e, with an empty `build/`, in which every stage of both levels was rebuilt from
-committed files (`runs/22_clean_make_signoff.rst`). The quad (route-10) ends `SIGNOFF OPEN`: 26
-checks pass, and slack and electrical are open. The top (top-route-5) ends `SIGNOFF FAIL`: 24 checks
-pass, DRC, LVS, equivalence, clocks, constraints and power among them, slack, electrical and levels
-are open, and crossings and IR drop fail without a pending row. Flat timing fails on setup at the
-slow corner. Each miss stands in `signoff/pending` with its figure and cause, and the open items
-below list them with the changes that came after the run.
+commit 16b94c0, with an empty `build/`, in which every stage of both levels was rebuilt from
+committed files (`runs/24_clean_make_signoff.rst`). Setup, hold and flat timing now pass at both
+levels. Both levels end `SIGNOFF FAIL`:
+
+- The quad (route-12) passes 25 checks. Clocks fails on one register clock pin at 210 ps of slew
+  at the typical corner against 150 ps, and electrical is open on one capacitance miss.
+- The top (top-route-7) passes 24 checks, DRC, LVS, IR drop, clocks and equivalence among them.
+  Constrained fails on one unbounded crossing from a scan input, electrical
+  is open on two slew misses and one capacitance miss, and levels is open because the quad fails.
+- Slack at both levels and crossings at the top fail only because their pending rows went stale:
+  sign-off found nothing left under them and asked for the rows to go.
+
+Each of the four misses has a change after the run (`runs/24_clean_make_signoff.rst`). The quad's
+two were tried together on a quad rebuilt from the previous run's placement, and the top's
+constrained miss on top-route-7's layout. The sizing for the top's electrical misses has not run at
+the top. None of the changes has been through a clean-checkout run. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad -0.112 ns (3 endpoints, spine input to egress register), top -0.333 ns (15 endpoints, crossbar inputs) | sign-off on route-10 and top-route-5 |
-| Hold slack, every corner | 0 ns | quad +0.042 ns, top +0.029 ns | sign-off on route-10 and top-route-5 |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.49 ns; top passes (flow +1.101 ns) | sign-off on route-10 and top-route-5 |
-| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup -0.275 ns (func, slow); hold +0.036 ns (fast) and +0.140 ns (slow); shift passes | `make signoff-flat-timing` on route-10 and top-route-5 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-10 and top-route-5 |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-10 and top-route-5 |
-| Power, typical corner, sustained workload | about 250 mW assumed | 342.1 mW (each quad 77.5 mW) | sign-off on top-route-5 and route-10 |
-| Static IR drop | quad 0.6%, top 1.0% | quad 0.038%; top 0.823% (`--only power,ir` after the run's supply points were moved to the new die; the run itself failed on them) | sign-off on route-10 and top-route-5 |
-| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.028% at 42.6 mW; top 0.448% at 183.0 mW (estimate: the quads count with the BIST power entered by hand from the quad's BIST run; `--only bench,power,ir` with the supply points moved to the new die) | `make signoff-bist-quad` and `signoff/lagan_xbar_bist.toml` on route-10 and top-route-5 |
-| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-10 and top-route-5 |
-| Quad utilization | 53% | 52.8% (sign-off) | route-10 |
-| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-10 and top-route-5 |
-| Slew, capacitance, fanout | Liberty's | quad one capacitance miss (329.9 fF against 300 fF); top three capacitance misses (worst 656.8 fF against 600 fF) | sign-off on route-10 and top-route-5 |
-| Port buffers | at every port | quad all; top all but the 16 scan outputs that the quads drive | sign-off on route-10 and top-route-5 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-10 and top-route-5 |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 86.7% and 80% | sign-off on route-10 and top-route-5 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad +0.196 ns, top +0.014 ns | sign-off on route-12 and top-route-7 |
+| Hold slack, every corner | 0 ns | quad +0.071 ns, top +0.043 ns | sign-off on route-12 and top-route-7 |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.43 ns, top +2.14 ns | sign-off on route-12 and top-route-7 |
+| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup +0.048 ns (func, slow); hold +0.028 ns (fast) | `make signoff-flat-timing` on route-12 and top-route-7 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-12 and top-route-7 |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-12 and top-route-7 |
+| Power, typical corner, sustained workload | about 250 mW assumed | 343.0 mW (each quad 78.1 mW) | sign-off on top-route-7 and route-12 |
+| Static IR drop | quad 0.6%, top 1.0% | quad 0.072%, top 0.817% | sign-off on route-12 and top-route-7 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.066% at 42.9 mW; top 0.462% at 185.5 mW (estimate: the quads count with the BIST power entered by hand, renewed after the run) | `make signoff-bist-quad` and `signoff/lagan_xbar_bist.toml` on route-12 and top-route-7 |
+| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-12 and top-route-7 |
+| Quad utilization | 53% | 53.3% (sign-off) | route-12 |
+| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off on route-12 and top-route-7 |
+| Clock pin slew, typical corner | 150 ps | quad one pin at 210.14 ps; top passes | sign-off on route-12 and top-route-7 |
+| Slew, capacitance, fanout | Liberty's | quad one capacitance miss (314.2 fF against 300 fF); top two slew misses (2.55 ns against 2.507 ns) and one capacitance miss (305.4 fF) | sign-off on route-12 and top-route-7 |
+| Port buffers | at every port | both levels, the quads' 16 scan outputs included | sign-off on route-12 and top-route-7 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-12 and top-route-7 |
+| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 86.7% and 80% | sign-off on route-12 and top-route-7 |
 | Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | sign-off coverage |
 | Cells | quad 28,000, top 34,000 (ceilings) | quad 37,005, top 25,995 without synthesis buffers | sign-off on route-10 and top-route-5 |
 | Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `runs/18_alloc_iterations.rst` |
 
-In the same run BIST through the TAP passed on the netlists fault-free and with a planted fault, the
-four-state reset check, the floorplan checks (quad 52.7%), the hold-area checks (quad 1.29%, top
-0.25% of cell area) and both clock reports passed; each quad's registers come 0.081 to 0.086 ns
-after the top's mean at the typical corner (`runs/22_clean_make_signoff.rst`).
+The project's own checks in the same run passed 13 of 16: flat timing, scan shift at both levels,
+BIST through the TAP on the netlists fault-free and with a planted fault, the four-state reset check,
+the floorplan checks (quad 53.2%), the hold-area checks (quad 0.96%, top 0.52% of cell area), both
+clock reports (each quad's registers 0.067 to 0.073 ns after the top's mean at the typical corner),
+the allocator iterations and the quad's BIST IR drop. The two sign-off runs failed as above, and
+`make signoff-bist-top` stopped because the quads' BIST power entered for the top's BIST run (42.36
+mW) was stale against route-12's 42.94 mW. With the figure renewed after the run, the top's BIST run
+on top-route-7 passes bench, power and IR.
 
 Figures from the flow's own extraction are marked as such; the others are sign-off's.
 
@@ -70,26 +85,29 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 ## Open items
 
-- Quad setup (-0.112 ns): spine inputs carry hold buffers, since their budget's minimum is 0 ns
-  against the mean arrival, and a long wire to the egress registers; the ECO times the nets that its
-  repair on global routes gave new pins with no wire.
-- Top setup (-0.333 ns): each quad's port buffer drives the top's wire to the crossbar from a spread
-  spine pin (245 fF). A buffer at the top's end of each crossbar input, or a stronger quad port
-  buffer, is the next step.
-- The top's clock balance spans 1.3 to 1.7 ns of clock path that the quads and the top's registers
-  do not share, which costs about 0.3 ns of the 5% derate on every path between the levels. Sharing
-  the trunk is the next step.
-- Top crossings: the scan stitching puts a synchronizer's first stage ahead of a lockup latch.
-- Top electrical: three capacitance misses and the 16 scan outputs that the quads drive without a
-  port buffer. Quad electrical: one capacitance miss.
-- Changes after the closing run, not yet in a clean-checkout run: the scan inputs' paths into pclk
-  and tck flops are untimed outside shift mode (top-trial-3: global-route setup from -0.876 to
-  -0.012 ns), and the top's east supply points follow the 4,040 um die (IR drop 0.823% on
-  top-route-5's layout).
-- Hand-off view checks: the quad's slow Liberty output arcs sit 0.637 ns from sign-off's port
-  slacks, and the top's typical and fast Liberty clock paths 1.40 and 0.90 ns short of sign-off's;
-  the integration notes' generated tables still show route-7 and top-route-4.
-- The quads' BIST power in the top's BIST IR run is entered by hand from the quad's BIST run.
+- Quad clocks: the tree builder hangs a few registers on trunk nets far from their driver. Since the
+  run each such sink over 100 um from its driver gets a clock buffer of its own (route-11t: clocks
+  20 of 20).
+- Electrical at both levels: `repair_design` on the extracted wires leaves a few drivers over the
+  capacitance or slew limit. Since the run the routed-ECO pass sizes them up (route-11t: quad
+  electrical passes; not yet run at the top).
+- Top constrained: the false path from the scan inputs left one crossing unbounded. Since the run the
+  scan inputs keep a nominal 1.0 ns outside shift mode (top-route-7 with the new SDC: constrained 33
+  of 33, setup +0.014 ns).
+- The changes above and the stale pending rows need one more clean-checkout `make signoff`.
+- Top setup keeps +0.014 ns. The top's clock balance spans 1.3 to 1.7 ns of clock path that the
+  quads and the top's registers do not share, which costs about 0.3 ns of the 5% derate on every
+  path between the levels. Sharing the trunk is the next step for margin.
+- The flow's at_mean_arrival picks its reference register before the extracted wires are read, so
+  its port budgets can sit up to 0.085 ns from sign-off's (route-10). The routed-ECO pass keeps
+  0.2 ns of margin for it.
+- Hand-off views: `scripts/check_views.py` and the top's Liberty generator were corrected (quad 25 of
+  25 and top 26 of 26 on route-10 and top-route-5's inputs), but `make handoff` has not been run on
+  route-12 and top-route-7, so the integration notes' generated tables still show route-7 and
+  top-route-4. The check compares only each clock's rising tree path, and the views' output arcs
+  hold the SDC's 20 fF, which a user's tool adds again.
+- The quads' BIST power in the top's BIST IR run is entered by hand from the quad's BIST run, so the
+  top's BIST IR drop is an estimate, and the entry must be renewed after every quad layout.
 
 ## Release 1.0
 
@@ -101,8 +119,9 @@ crossings, IR drop, slack, electrical and levels failed.
 
 What is delivered: both levels' GDS, netlists and hand-off views from `make handoff` (LEF, Liberty
 at three corners, SPEF at three corners, an SDC for each mode, chain-order files), the test note
-(`doc/test.rst`), the integration notes (`doc/integration.rst`), and the records in `runs/`. The
-misses are those of the open items above, each with its row in `signoff/pending`.
+(`doc/test.rst`), the integration notes (`doc/integration.rst`), and the records in `runs/`. Its
+misses are listed in `runs/22_clean_make_signoff.rst`. The later closing run (route-12 and
+top-route-7) is not a release.
 
 ## Using the repository
 
