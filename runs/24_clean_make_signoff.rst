@@ -155,3 +155,35 @@ The project's own checks passed 13 of 16:
   estimate, since the quads count only with the entered figure.
 
 Hand-off views were not written in this run (``make handoff`` is separate).
+
+Quad from a clean checkout after the run (route-13)
+---------------------------------------------------
+
+The quad alone was built again from a fresh clone of commit 18c9955, with an
+empty ``build/``, by ``make flow-final-quad`` at eight threads, and timed by a
+whole ``signoff run signoff/xbar_quad.toml``. It has the clock-tap and
+electrical-sizing changes. Its tree and routed-ECO pass matched route-11t:
+
+.. code-block:: text
+
+   flow: 16 sinks over 100 um from their trunk net's driver given a buffer of their own
+   flow: 1 buffers added by the repair, each sized to sg13g2_buf_8
+   flow: after sizing on the routed ECO's extracted wires: setup WNS 0.228 ns, hold WNS 0.072 ns
+   FAIL  electrical   37 of 38 items passed
+         fail pending/*: nothing fails under the pending row xbar_quad:electrical: remove the row
+   PASS  slack        84 of 84 items passed
+   FAIL  clocks       20 of 21 items passed
+         fail pending/*: nothing fails under the pending row xbar_quad:clocks: remove the row
+   figures: ... power_mw=78.173 period_ns=8 setup_slack_ns=0.23356 hold_slack_ns=0.0719
+   SIGNOFF FAIL xbar_quad (not signed off): 27 passed; failed: clocks, electrical
+
+Every check of the layout passed. The two failures are route-12's pending
+rows, which route-13 left with nothing under them, so the rows were taken out.
+Run again on the same layout with the pending rows of this record's commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the workspace, as in CI.
+The top was not built on route-13.

@@ -278,6 +278,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 410,686
+   * - route-13
+     - quad
+     - quad alone from a clean clone of 18c9955 (make flow-final-quad, eight threads): clock taps, electrical sizing; sign-off: PASS, 29 passed, once route-12's two stale rows were taken out; 78.2 mW
+     - +0.234
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 813,380
    * - top-trial-1
      - top
      - 720 um spine, 15 um strips, global route only

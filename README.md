@@ -24,6 +24,10 @@ levels. Both levels end `SIGNOFF FAIL`:
 - Slack at both levels and crossings at the top fail only because their pending rows went stale:
   sign-off found nothing left under them and asked for the rows to go.
 
+After the run the quad alone was built again from a clean checkout of commit 18c9955, with the
+changes below, and `signoff run` gives it `SIGNOFF PASS` (route-13: 29 passed, setup +0.234 ns,
+hold +0.072 ns, with this commit's pending rows). The top has not been built on route-13.
+
 Each of the four misses has a change after the run (`runs/24_clean_make_signoff.rst`). The quad's
 two were tried together on a quad rebuilt from the previous run's placement, and the top's
 constrained miss on top-route-7's layout. The sizing for the top's electrical misses has not run at
@@ -85,12 +89,10 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 ## Open items
 
-- Quad clocks: the tree builder hangs a few registers on trunk nets far from their driver. Since the
-  run each such sink over 100 um from its driver gets a clock buffer of its own (route-11t: clocks
-  20 of 20).
-- Electrical at both levels: `repair_design` on the extracted wires leaves a few drivers over the
-  capacitance or slew limit. Since the run the routed-ECO pass sizes them up (route-11t: quad
-  electrical passes; not yet run at the top).
+- Quad clocks and electrical: fixed after the closing run by a clock buffer for each far trunk sink
+  and by sizing up drivers over the capacitance or slew limit in the routed-ECO pass. Route-13 (the
+  quad from a clean checkout) passes sign-off.
+- Top electrical: the same sizing has not run at the top.
 - Top constrained: the false path from the scan inputs left one crossing unbounded. Since the run the
   scan inputs keep a nominal 1.0 ns outside shift mode (top-route-7 with the new SDC: constrained 33
   of 33, setup +0.014 ns).
