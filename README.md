@@ -96,7 +96,7 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 - Top constrained: the false path from the scan inputs left one crossing unbounded. Since the run the
   scan inputs keep a nominal 1.0 ns outside shift mode (top-route-7 with the new SDC: constrained 33
   of 33, setup +0.014 ns).
-- The changes above and the stale pending rows need one more clean-checkout `make signoff`.
+- The changes above need one more clean-checkout `make signoff` of both levels.
 - Top setup keeps +0.014 ns. The top's clock balance spans 1.3 to 1.7 ns of clock path that the
   quads and the top's registers do not share, which costs about 0.3 ns of the 5% derate on every
   path between the levels. Sharing the trunk is the next step for margin.
