@@ -116,7 +116,9 @@ $(2)/8_route.odb: $(2)/7_groute.odb
 $(2)/eco.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/$(1)/eco.tcl $(wildcard $(FLOW_REPO)/flow/$(1)/eco_spef.tcl) \
 	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
-$(2)/8_route.spef: $(2)/8_route.odb $(FLOW_REPO)/flow/extract.tcl
+$(2)/extract.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/extract.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl,,$(THREADS_$(1)))
+$(2)/8_route.spef: $(2)/8_route.odb $(2)/extract.digest
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_EXTRACT_STAGE=8_route $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
 $(2)/9_eco.odb: $(2)/8_route.odb $(2)/8_route.spef $(2)/eco.digest
@@ -129,7 +131,7 @@ $(2)/9_eco.odb: $(2)/8_route.odb $(2)/8_route.spef $(2)/eco.digest
 $(2)/size.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/size.tcl \
 	  $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
-$(2)/9_eco.spef: $(2)/9_eco.odb $(FLOW_REPO)/flow/extract.tcl
+$(2)/9_eco.spef: $(2)/9_eco.odb $(2)/extract.digest
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_EXTRACT_STAGE=9_eco $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/extract.tcl > $(2)/extract_eco.log 2>&1 || { tail -20 $(2)/extract_eco.log; exit 1; }
 $(2)/10_size.odb: $(2)/9_eco.odb $(2)/9_eco.spef $(2)/size.digest
@@ -139,7 +141,9 @@ $(2)/10_size.odb: $(2)/9_eco.odb $(2)/9_eco.spef $(2)/size.digest
 	@grep "^flow:" $(2)/size.log | tail -4
 
 # Final database, netlists and DEF from the second ECO pass
-$(2)/final.odb: $(2)/10_size.odb $(FLOW_REPO)/flow/final.tcl
+$(2)/final.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/final.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl,,$(THREADS_$(1)))
+$(2)/final.odb: $(2)/10_size.odb $(2)/final.digest
 	@echo "flow: $(1) final database"
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_FINAL_SOURCE=10_size $(OPENROAD) -threads $(THREADS_$(1)) \
 	  -exit flow/final.tcl > $(2)/final.log 2>&1 || { tail -20 $(2)/final.log; exit 1; }
@@ -203,17 +207,16 @@ $(FLOW_REPO)/runs/%_placed.png: $(FLOW_BUILD)/%/5_place.odb
 # each mode resolved on the final layout
 FLOW_HANDOFF := $(FLOW_BUILD)/handoff
 FLOW_CORNERS := slow typ fast
-$(QUAD_DIR)/final.spef: $(QUAD_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
+$(QUAD_DIR)/final.spef: $(QUAD_DIR)/final.odb $(QUAD_DIR)/extract.digest
 	@$(FLOW_RUN) FLOW_DESIGN=xbar_quad FLOW_DIR=$(QUAD_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_xbar_quad) \
 	  -exit flow/extract.tcl > $(QUAD_DIR)/extract_final.log 2>&1 || { tail -20 $(QUAD_DIR)/extract_final.log; exit 1; }
-$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(FLOW_REPO)/flow/extract.tcl
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb $(TOP_DIR)/extract.digest
 	@$(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_EXTRACT_STAGE=final $(OPENROAD) -threads $(THREADS_lagan_xbar) \
 	  -exit flow/extract.tcl > $(TOP_DIR)/extract_final.log 2>&1 || { tail -20 $(TOP_DIR)/extract_final.log; exit 1; }
 
 # Top abstract and timing models, one corner a session
 $(TOP_DIR)/views/lagan_xbar.lef: $(TOP_DIR)/final.odb $(foreach corner,$(FLOW_CORNERS),$(TOP_DIR)/final_$(corner).spef) \
-  $(QUAD_DIR)/views/xbar_quad.lef $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS) \
-  $(FLOW_REPO)/flow/lagan_xbar/setup.tcl $(FLOW_REPO)/constraints/lagan_xbar.sdc
+  $(QUAD_DIR)/views/xbar_quad.lef $(TOP_DIR)/handoff.digest
 	@echo "flow: lagan_xbar abstract and timing models"
 	@mkdir -p $(TOP_DIR)/views
 	@for corner in $(FLOW_CORNERS); do \
@@ -225,12 +228,14 @@ $(TOP_DIR)/views/lagan_xbar.lef: $(TOP_DIR)/final.odb $(foreach corner,$(FLOW_CO
 # Parasitics at each corner, resolved SDC of each mode and the hand-off folder of one level
 # $(1) design, $(2) build folder, $(3) views of the blocks inside, $(4) target suffix
 define handoff_level
-$(2)/final_%.spef: $(2)/final.spef $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS)
+$(2)/handoff.digest: flow-force
+	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
+	  $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
+$(2)/final_%.spef: $(2)/final.spef $(2)/handoff.digest
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_SPEF_CORNER=$$* $(OPENROAD) -threads 1 -exit flow/handoff_views.tcl \
 	  > $(2)/spef_$$*.log 2>&1 || { tail -20 $(2)/spef_$$*.log; exit 1; }
 
-$(2)/views/$(1)_%.sdc: $(2)/final.odb $(foreach corner,$(FLOW_CORNERS),$(2)/final_$(corner).spef) $(3) \
-  $(FLOW_REPO)/flow/handoff_views.tcl $(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/$(1)/setup.tcl $(FLOW_REPO)/constraints/$(1).sdc
+$(2)/views/$(1)_%.sdc: $(2)/final.odb $(foreach corner,$(FLOW_CORNERS),$(2)/final_$(corner).spef) $(3) $(2)/handoff.digest
 	@echo "flow: $(1) SDC of mode $$*"
 	@mkdir -p $(2)/views
 	@$(FLOW_RUN) FLOW_DESIGN=$(1) FLOW_DIR=$(2) FLOW_MODE=$$* $(OPENROAD) -threads $(THREADS_$(1)) -exit flow/handoff_views.tcl \
@@ -251,7 +256,9 @@ $(eval $(call handoff_level,xbar_quad,$(QUAD_DIR),,quad))
 $(eval $(call handoff_level,lagan_xbar,$(TOP_DIR),$(QUAD_DIR)/views/xbar_quad.lef,top))
 
 # Flop-by-flop scan chain order of each final database, traced in the database itself
-$(FLOW_HANDOFF)/xbar_quad/chain_order.txt: $(QUAD_DIR)/final.odb $(FLOW_REPO)/scripts/chain_order.py
+$(FLOW_BUILD)/chain_order.digest: flow-force
+	$(call digest,$(FLOW_REPO)/scripts/chain_order.py,,1)
+$(FLOW_HANDOFF)/xbar_quad/chain_order.txt: $(QUAD_DIR)/final.odb $(FLOW_BUILD)/chain_order.digest
 	@mkdir -p $(dir $@)
 	@cd $(FLOW_REPO) && $(OPENROAD) -threads 1 -python -exit scripts/chain_order.py -- --odb $(QUAD_DIR)/final.odb \
 	  --order $(QUAD_DIR)/scan_order.txt --out $@.tmp > $(QUAD_DIR)/chain_order.log 2>&1 \
@@ -259,7 +266,7 @@ $(FLOW_HANDOFF)/xbar_quad/chain_order.txt: $(QUAD_DIR)/final.odb $(FLOW_REPO)/sc
 	@mv $@.tmp $@
 	@grep "^chain_order:" $(QUAD_DIR)/chain_order.log | tail -1
 $(FLOW_HANDOFF)/lagan_xbar/chain_order.txt: $(TOP_DIR)/final.odb $(QUAD_DIR)/views/xbar_quad.lef \
-  $(FLOW_REPO)/scripts/chain_order.py
+  $(FLOW_BUILD)/chain_order.digest
 	@mkdir -p $(dir $@)
 	@cd $(FLOW_REPO) && $(OPENROAD) -threads 1 -python -exit scripts/chain_order.py -- --odb $(TOP_DIR)/final.odb \
 	  --lef $(QUAD_DIR)/views/xbar_quad.lef --order $(TOP_DIR)/scan_order.txt --out $@.tmp \
