@@ -8,21 +8,20 @@ buses. The behavior at every port is specified in the Lagan-XBAR interface
 document. These notes cover what you must provide around the block, how to
 place and power it, and what the hand-off views contain.
 
-Figures from a layout come from the last routed build, route-7 of
-``xbar_quad`` and top-route-4 of ``lagan_xbar``. The generated tables are
-written by ``scripts/check_views.py`` from the final databases and hand-off
-views of those two runs, and each table names its run. They will be written
-again from the final run.
+Figures from a layout come from release 1.1, the clean-checkout closing run:
+route-13 of ``xbar_quad`` and top-route-8 of ``lagan_xbar``, both signed off.
+The generated tables are written by ``scripts/check_views.py`` from the final
+databases and hand-off views of those two runs, and each table names its run.
 
-The next layouts have a larger outline. The quad takes the size given at RTL
-freeze, 1,583 by 1,445 um. The top keeps 45 um ring margins and the 38 um
-channel between north and south quads, gets a spine of 720 um and a 15 um
-port-buffer strip between the ring and each side's quads:
+The quad is 1,583 by 1,445 um, the outline given at RTL freeze. The top keeps
+45 um ring margins, a 12 um channel between north and south quads, a 30 um
+strip of port buffers between each side's quads and the ring, and a 724 um
+spine:
 
-    width  = 2 x (1,583 + 15 + 45) + 720 = 4,006 um
-    height = 2 x (1,445 + 45) + 38 = 3,018 um
+    width  = 2 x (1,583 + 30 + 45) + 724 = 4,040 um
+    height = 2 x (1,445 + 45) + 12 = 2,992 um
 
-Plan the chip floorplan for about 4,006 by 3,018 um. The link pins follow the
+Plan the chip floorplan for 4,040 by 2,992 um. The link pins follow the
 quads' pins, and the keep-out and the supply taps are placed by fractions of
 the outline, so take their exact coordinates from the final LEF.
 
@@ -59,7 +58,7 @@ quad's own insertion delay, and the latest is a register of the top.
 .. begin generated lagan_xbar clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-4
+.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-8
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -70,49 +69,49 @@ quad's own insertion delay, and the latest is a register of the top.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
+     - 3.215
+     - 1.401
+     - 3.492
+   * - ``clk``
+     - typ_1p20V_25C
+     - 1.987
+     - 0.878
+     - 2.159
+   * - ``clk``
+     - fast_1p32V_m40C
+     - 1.319
+     - 0.592
+     - 1.436
+   * - ``pclk``
+     - slow_1p08V_125C
+     - 0.585
+     - 0.576
+     - 0.739
+   * - ``pclk``
+     - typ_1p20V_25C
+     - 0.371
+     - 0.365
+     - 0.464
+   * - ``pclk``
+     - fast_1p32V_m40C
+     - 0.256
+     - 0.252
+     - 0.315
+   * - ``tck``
+     - slow_1p08V_125C
      - 3.282
-     - 0.930
-     - 3.615
-   * - ``clk``
-     - typ_1p20V_25C
-     - 2.039
-     - 0.609
-     - 2.250
-   * - ``clk``
-     - fast_1p32V_m40C
-     - 1.364
-     - 0.428
-     - 1.506
-   * - ``pclk``
-     - slow_1p08V_125C
-     - 0.366
-     - 0.360
-     - 0.370
-   * - ``pclk``
-     - typ_1p20V_25C
-     - 0.237
-     - 0.231
-     - 0.241
-   * - ``pclk``
-     - fast_1p32V_m40C
-     - 0.166
-     - 0.160
-     - 0.170
-   * - ``tck``
-     - slow_1p08V_125C
-     - 1.944
-     - 1.563
-     - 2.220
+     - 2.132
+     - 4.245
    * - ``tck``
      - typ_1p20V_25C
-     - 1.229
-     - 0.982
-     - 1.388
+     - 2.041
+     - 1.334
+     - 2.629
    * - ``tck``
      - fast_1p32V_m40C
-     - 0.831
-     - 0.670
-     - 0.934
+     - 1.351
+     - 0.900
+     - 1.728
 
 .. end generated lagan_xbar clocks
 
@@ -230,7 +229,7 @@ The north edge has no pins.
 .. begin generated lagan_xbar outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``lagan_xbar``, top-route-4
+.. list-table:: Outline of ``lagan_xbar``, top-route-8
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -238,17 +237,17 @@ The north edge has no pins.
      - Signal pins
      - Static IR drop (sign-off)
      - Power, typical corner (sign-off)
-   * - 3,990.00 by 2,946.00
+   * - 4,040.00 by 2,992.00
      - 1,348
-     - 0.859%
-     - 340.0 mW
+     - 0.805%
+     - 343.2 mW
 
 .. end generated lagan_xbar outline
 
 .. begin generated lagan_xbar pins
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-4
+.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-8
    :header-rows: 1
    :widths: 10 40 15 35
 
@@ -259,167 +258,167 @@ The north edge has no pins.
    * - west
      - ``rx_valid[7:0]``
      - Metal3
-     - 311.64 to 2,632.14
+     - 255.78 to 2,733.78
    * - west
      - ``rx_ready[7:0]``
      - Metal3
-     - 312.90 to 2,630.88
+     - 257.88 to 2,731.68
    * - west
      - ``rx_last[7:0]``
      - Metal3
-     - 314.16 to 2,629.62
+     - 259.98 to 2,729.58
    * - west
      - ``rx_dest[31:0]``
      - Metal3
-     - 315.42 to 2,628.36
+     - 262.08 to 2,727.48
    * - west
      - ``rx_prio[15:0]``
      - Metal3
-     - 320.46 to 2,623.32
+     - 270.48 to 2,719.08
    * - west
      - ``rx_data[255:0]``
      - Metal3
-     - 322.98 to 2,620.80
+     - 274.68 to 2,714.88
    * - west
      - ``tx_valid[7:0]``
      - Metal3
-     - 363.30 to 2,580.48
+     - 341.88 to 2,647.68
    * - west
      - ``tx_ready[7:0]``
      - Metal3
-     - 364.56 to 2,579.22
+     - 343.98 to 2,645.58
    * - west
      - ``tx_last[7:0]``
      - Metal3
-     - 365.82 to 2,577.96
+     - 346.08 to 2,643.48
    * - west
      - ``tx_data[255:0]``
      - Metal3
-     - 367.08 to 2,576.70
+     - 348.18 to 2,641.38
    * - east
      - ``rx_valid[15:8]``
      - Metal3
-     - 311.64 to 2,632.14
+     - 255.78 to 2,733.78
    * - east
      - ``rx_ready[15:8]``
      - Metal3
-     - 312.90 to 2,630.88
+     - 257.88 to 2,731.68
    * - east
      - ``rx_last[15:8]``
      - Metal3
-     - 314.16 to 2,629.62
+     - 259.98 to 2,729.58
    * - east
      - ``rx_dest[63:32]``
      - Metal3
-     - 315.42 to 2,628.36
+     - 262.08 to 2,727.48
    * - east
      - ``rx_prio[31:16]``
      - Metal3
-     - 320.46 to 2,623.32
+     - 270.48 to 2,719.08
    * - east
      - ``rx_data[511:256]``
      - Metal3
-     - 322.98 to 2,620.80
+     - 274.68 to 2,714.88
    * - east
      - ``tx_valid[15:8]``
      - Metal3
-     - 363.30 to 2,580.48
+     - 341.88 to 2,647.68
    * - east
      - ``tx_ready[15:8]``
      - Metal3
-     - 364.56 to 2,579.22
+     - 343.98 to 2,645.58
    * - east
      - ``tx_last[15:8]``
      - Metal3
-     - 365.82 to 2,577.96
+     - 346.08 to 2,643.48
    * - east
      - ``tx_data[511:256]``
      - Metal3
-     - 367.08 to 2,576.70
+     - 348.18 to 2,641.38
    * - south
      - ``scan_in[19:0]``
      - Metal2
-     - 1,933.44 to 2,169.60
+     - 1,958.40 to 2,194.56
    * - south
      - ``scan_out[19:0]``
      - Metal2
-     - 1,948.80 to 2,184.96
+     - 1,973.76 to 2,209.92
    * - south
      - ``test_mode``
      - Metal2
-     - 1,979.52
+     - 2,004.48
    * - south
      - ``scan_en``
      - Metal2
-     - 1,981.44
+     - 2,006.40
    * - south
      - ``tck``
      - Metal2
-     - 1,983.36
+     - 2,008.32
    * - south
      - ``trst_n``
      - Metal2
-     - 1,985.28
+     - 2,010.24
    * - south
      - ``tap_tms``
      - Metal2
-     - 1,987.20
+     - 2,012.16
    * - south
      - ``tap_tdi``
      - Metal2
-     - 1,989.12
+     - 2,014.08
    * - south
      - ``tap_tdo``
      - Metal2
-     - 1,991.04
+     - 2,016.00
    * - south
      - ``rst_n``
      - Metal2
-     - 1,992.96
+     - 2,017.92
    * - south
      - ``clk``
      - Metal2
-     - 1,994.88
+     - 2,019.84
    * - south
      - ``presetn``
      - Metal2
-     - 1,996.80
+     - 2,021.76
    * - south
      - ``pclk``
      - Metal2
-     - 1,998.72
+     - 2,023.68
    * - south
      - ``apb_psel``
      - Metal2
-     - 2,000.64
+     - 2,025.60
    * - south
      - ``apb_penable``
      - Metal2
-     - 2,002.56
+     - 2,027.52
    * - south
      - ``apb_pwrite``
      - Metal2
-     - 2,004.48
+     - 2,029.44
    * - south
      - ``apb_paddr[11:0]``
      - Metal2
-     - 2,006.40 to 2,027.52
+     - 2,031.36 to 2,052.48
    * - south
      - ``apb_pwdata[31:0]``
      - Metal2
-     - 2,029.44 to 2,088.96
+     - 2,054.40 to 2,113.92
    * - south
      - ``apb_prdata[31:0]``
      - Metal2
-     - 2,090.88 to 2,150.40
+     - 2,115.84 to 2,175.36
    * - south
      - ``apb_pready``
      - Metal2
-     - 2,152.32
+     - 2,177.28
    * - south
      - ``apb_pslverr``
      - Metal2
-     - 2,154.24
+     - 2,179.20
 
 .. end generated lagan_xbar pins
 
@@ -439,7 +438,7 @@ come from the north, outside the block.
 .. begin generated lagan_xbar keepout
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Keep-out of ``lagan_xbar``, top-route-4
+.. list-table:: Keep-out of ``lagan_xbar``, top-route-8
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -448,11 +447,11 @@ come from the north, outside the block.
      - South (um)
      - East (um)
      - North (um)
-   * - 399.0 by 294.6 um
-     - 1,795.5
-     - 2,651.4
-     - 2,194.5
-     - 2,946.0
+   * - 404.0 by 299.2 um
+     - 1,818.0
+     - 2,692.8
+     - 2,222.0
+     - 2,992.0
 
 .. end generated lagan_xbar keepout
 
@@ -475,7 +474,7 @@ a supply fed at these taps.
 .. begin generated lagan_xbar taps
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Supply taps of ``lagan_xbar``, top-route-4
+.. list-table:: Supply taps of ``lagan_xbar``, top-route-8
    :header-rows: 1
    :widths: 12 12 16 14 46
 
@@ -488,22 +487,22 @@ a supply fed at these taps.
      - west
      - TopMetal1
      - 15.62
-     - 295, 884, 1,473, 2,062, 2,651
+     - 299, 898, 1,496, 2,094, 2,693
    * - ``VDD``
      - east
      - TopMetal1
-     - 3,974.46
-     - 295, 884, 1,473, 2,062, 2,651
+     - 4,024.46
+     - 299, 898, 1,496, 2,094, 2,693
    * - ``VSS``
      - west
      - TopMetal1
      - 33.62
-     - 295, 884, 1,473, 2,062, 2,651
+     - 299, 898, 1,496, 2,094, 2,693
    * - ``VSS``
      - east
      - TopMetal1
-     - 3,956.46
-     - 295, 884, 1,473, 2,062, 2,651
+     - 4,006.46
+     - 299, 898, 1,496, 2,094, 2,693
 
 .. end generated lagan_xbar taps
 
@@ -511,10 +510,10 @@ The specification's static IR-drop limit is 2% per rail at 1.25 times
 full-load power, which is 1.6% at the workload's power. The block takes all of
 it from the taps inward: 1.0% for the top's ring and straps and 0.6% for the
 grid inside each quad. The drop of the chip grid up to the taps comes on top
-and is the chip's to budget. Sign-off measured 0.859% at the top and 0.039% in
-the quad (top-route-4 and route-7), and 0.775% at the top in BIST at 324.7 mW
-(top-route-4), which is an estimate, because the quads count with their
-workload power there.
+and is the chip's to budget. Sign-off measured 0.805% at the top and 0.073% in
+the quad (top-route-8 and route-13). In BIST, the quad's own run measured
+0.067% at 43.07 mW, and the top's 0.449% at 185.3 mW, which is an estimate, because the quads
+count there with a BIST power entered by hand from the quad's run.
 
 
 Timing views
@@ -564,7 +563,7 @@ the pin to the output with 20 fF outside.
 .. begin generated lagan_xbar inputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-4
+.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-8
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -574,87 +573,83 @@ the pin to the output with 20 fF outside.
      - Hold, fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -2.468
-     - 1.097
+     - -2.202
+     - 1.031
    * - ``rx_data`` (estimate)
      - ``clk``
-     - -1.432
-     - 1.079
+     - -1.653
+     - 1.108
    * - ``rx_dest`` (estimate)
      - ``clk``
-     - -1.050
-     - 1.005
+     - -1.272
+     - 1.043
    * - ``rx_last`` (estimate)
      - ``clk``
-     - 0.395
-     - 1.015
+     - -0.256
+     - 1.081
    * - ``rx_prio`` (estimate)
      - ``clk``
-     - 0.159
-     - 0.966
+     - 0.012
+     - 1.041
    * - ``rx_valid`` (estimate)
      - ``clk``
-     - 0.745
-     - 0.820
+     - 0.421
+     - 0.947
    * - ``scan_in`` (estimate)
      - ``clk``
-     - -1.491
-     - 1.027
+     - -1.774
+     - 1.065
    * - ``tx_ready`` (estimate)
      - ``clk``
-     - 0.978
-     - 0.978
+     - 0.252
+     - 1.083
    * - ``apb_paddr``
      - ``pclk``
-     - 0.276
-     - 0.019
+     - 0.652
+     - 0.060
    * - ``apb_penable``
      - ``pclk``
-     - 1.828
-     - -0.055
+     - 2.011
+     - -0.028
    * - ``apb_psel``
      - ``pclk``
-     - 1.814
-     - -0.042
+     - 1.962
+     - -0.023
    * - ``apb_pwdata``
      - ``pclk``
-     - 0.264
-     - 0.020
+     - 0.549
+     - 0.046
    * - ``apb_pwrite``
      - ``pclk``
-     - 0.142
-     - 0.014
+     - 0.354
+     - -0.050
    * - ``presetn``
      - ``pclk``
-     - 0.061
-     - 0.018
-   * - ``scan_in`` (estimate)
-     - ``pclk``
-     - 0.063
-     - 0.032
+     - -0.157
+     - 0.105
    * - ``scan_in`` (estimate)
      - ``tck``
-     - -1.183
-     - 0.549
+     - -1.582
+     - 0.731
    * - ``tap_tdi``
      - ``tck``
-     - 0.510
-     - 0.482
+     - 0.563
+     - 0.921
    * - ``tap_tms``
      - ``tck``
-     - -0.508
-     - 0.537
+     - -0.469
+     - 0.600
    * - ``trst_n``
      - ``tck``
-     - -1.420
-     - 0.620
+     - -1.360
+     - 0.654
 
 .. end generated lagan_xbar inputs
 
 .. begin generated lagan_xbar outputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-4
+.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-8
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -664,40 +659,40 @@ the pin to the output with 20 fF outside.
      - Earliest, fast corner (ns)
    * - ``rx_ready`` (estimate)
      - ``clk``
-     - 4.782
-     - 1.663
+     - 4.827
+     - 1.902
    * - ``scan_out`` (estimate)
      - ``clk``
-     - 4.890
-     - 1.577
+     - 6.285
+     - 1.650
    * - ``tx_data`` (estimate)
      - ``clk``
-     - 4.797
-     - 1.476
+     - 5.252
+     - 1.732
    * - ``tx_last`` (estimate)
      - ``clk``
-     - 4.570
-     - 1.588
+     - 4.851
+     - 1.891
    * - ``tx_valid`` (estimate)
      - ``clk``
-     - 4.374
-     - 1.634
+     - 5.001
+     - 1.956
    * - ``apb_prdata``
      - ``pclk``
-     - 1.399
-     - 0.384
+     - 1.330
+     - 0.503
    * - ``apb_pready``
      - ``pclk``
-     - 0.997
-     - 0.408
+     - 1.383
+     - 0.555
    * - ``apb_pslverr``
      - ``pclk``
-     - 0.943
-     - 0.390
+     - 1.313
+     - 0.531
    * - ``tap_tdo``
      - ``tck``, falling edge
-     - 2.645
-     - 1.053
+     - 3.668
+     - 1.480
 
 .. end generated lagan_xbar outputs
 
@@ -749,8 +744,8 @@ each endpoint, which often starts at another port, and it derates the data
 path and the capture clock apart, which a single setup or hold value cannot
 show. The common offset of the outputs is the clock port's driving cell, which
 the models leave out (up to 0.43 ns, at the quad's slow corner), and the
-derate and pessimism removal on the reference register. On route-7 and
-top-route-4 every check passed at both levels.
+derate and pessimism removal on the reference register. On route-13 and
+top-route-8 every check passed at both levels (quad 25, top 26).
 
 
 Hand-off views
@@ -793,7 +788,7 @@ Its outline and clock latency are below.
 .. begin generated xbar_quad outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``xbar_quad``, route-7
+.. list-table:: Outline of ``xbar_quad``, route-13
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -801,17 +796,17 @@ Its outline and clock latency are below.
      - Signal pins
      - Static IR drop (sign-off)
      - Power, typical corner (sign-off)
-   * - 1,550.00 by 1,409.00
+   * - 1,583.00 by 1,445.00
      - 887
-     - 0.039%
-     - 78.1 mW
+     - 0.073%
+     - 78.2 mW
 
 .. end generated xbar_quad outline
 
 .. begin generated xbar_quad clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-7
+.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-13
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -822,19 +817,19 @@ Its outline and clock latency are below.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
-     - 1.779
-     - 0.894
-     - 1.988
+     - 1.836
+     - 0.980
+     - 2.084
    * - ``clk``
      - typ_1p20V_25C
-     - 1.132
-     - 0.575
-     - 1.288
+     - 1.187
+     - 0.646
+     - 1.357
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.769
-     - 0.394
-     - 0.895
+     - 0.818
+     - 0.451
+     - 0.953
 
 .. end generated xbar_quad clocks
 
@@ -883,43 +878,27 @@ drained. Instruction codes and register layouts are in the interface document
 (section TAP).
 
 
-Open misses
------------
+Sign-off status
+---------------
 
-The block is not signed off. Both levels end sign-off open, and these misses
-remain on route-7 and top-route-4:
+Release 1.1 is signed off at both levels: one ``make signoff`` from a clean
+checkout gave ``SIGNOFF PASS`` for ``xbar_quad`` (28 checks passed) and
+``lagan_xbar`` (29 passed), and flat timing of both levels passed in every
+mode at the slow and fast corners. What this leaves to you:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 30 70
 
-   * - Level
-     - Miss
+   * - Item
      - What it means for you
-   * - quad
-     - Setup -0.127 ns at the slow corner in func, capture and bist (16 of
-       12,966 endpoints)
-     - Inside the quad, not visible at the top's pins
-   * - quad
-     - One slew miss on an SRAM address pin, 0.638 ns against 0.595 ns
-     - None at the pins
-   * - quad
-     - Utilization 55.7% against the 53% target
-     - None; the next layouts use the larger quad
-   * - top
-     - Setup -0.620 ns at the slow corner on the crossbar (18 of 4,712
-       endpoints)
-     - Inside the block
-   * - top
-     - Output hold -0.041 ns at the slow corner on 8 link outputs
-       (``tx_data`` of ports 3 and 4)
-     - Your link layer's hold margin on those pins is 41 ps short of the
-       budget of 0 ns
-   * - top
-     - 17 capacitance and 7 slew misses on crossbar nets, and 1,300 ports
-       beside the quads without a port buffer
-     - Link pins load and drive the quads' pins over the strip directly;
-       the next layouts add the port-buffer strip
-   * - top
-     - The quad's own run is open, so the level below does not pass
-     - As for the quad
+   * - Setup margin at the top, +0.074 ns at the slow corner
+     - Paths between the quads and the top's registers are the closest; the
+       block's link ports meet their budgets
+   * - Hold margin at the top, +0.034 ns at the fast corner
+     - The worst hold endpoint of the top level; time your link layer
+       against the block's Liberty views, which hold its clock tree path
+   * - BIST IR drop at the top is an estimate
+     - The quads count with a BIST power entered from the quad's own run
+   * - DRC without the kit's extra rules and density
+     - Fill and density checks are run on the chip

@@ -287,6 +287,24 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 813,380
+   * - route-13 (closing run)
+     - quad
+     - closing run: clean clone of 7e2aa33, make signoff; final DEF identical to route-13's; sign-off: PASS, 28 passed; 78.2 mW, IR 0.073%
+     - +0.234
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 813,385
+   * - top-route-8
+     - top
+     - closing run: clean clone of 7e2aa33, make signoff, on route-13; sizing of over-limit drivers and scan-input delay in; sign-off: PASS, 29 passed; 343.2 mW, IR 0.805%
+     - +0.074
+     - 0.000
+     - +0.034
+     - 0
+     - 0
+     - 411,566
    * - top-trial-1
      - top
      - 720 um spine, 15 um strips, global route only
@@ -384,3 +402,6 @@ Records:
   ECO's own extraction, its trial on route-10 and top-route-5, and route-11.
 - ``24_clean_make_signoff.rst``: ``make signoff`` from a clean checkout of
   16b94c0 (route-12, top-route-7), and the changes after it.
+- ``25_closing_make_signoff.rst``: ``make signoff`` from a clean checkout of
+  7e2aa33 (route-13, top-route-8): SIGNOFF PASS at both levels, the closing run
+  of release 1.1.
