@@ -186,3 +186,39 @@ The second build also showed that a fresh checkout over a kept build reran the
 quad's extraction and both ECO passes, because ``flow/extract.tcl`` and
 ``flow/final.tcl`` were date prerequisites. Since commit 95d191e each has a
 digest of its content, as the other stages do.
+
+Antennas with a stricter deck
+-----------------------------
+
+Sign-off does not see antennas on nets that cross a hardened block's edge, and
+the kit's antenna deck passes a gate whose diode only a higher metal joins. A
+copy of the deck made stricter on that point, run with KLayout on the top's
+GDS of this run (four threads, 38 minutes), marked six gates (each on two gate
+shapes, and on every layer above the one that first exceeds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Place (um, top)
+     - Quad, local (um)
+     - Cumulative ratio
+     - Gate
+   * - 1647.2, 2362.4 and 2391.4, 2362.4
+     - ``u_quad0`` and ``u_quad2``, 1572.1, 863.4
+     - 415.5 (Metal3)
+     - ``input16891`` (sg13g2_buf_1), input buffer of ``cfg_all_width[11]``
+   * - 2395.2, 2215.0
+     - ``u_quad2``, 1568.4, 716.0
+     - 203.4 (Metal3)
+     - ``input16938``, input buffer of ``cfg_write``
+   * - 355.2, 630.2; 358.2, 630.2; 625.7, 840.8
+     - ``u_quad1``, 280.1 to 550.5, 649.8 to 860.4
+     - 200.3, 200.9, 201.9 (Metal4)
+     - inside the outline of ``g_port[2].u_port.u_sram.u_macro``
+
+The limit is 200. The same input buffer in the south quads is not marked, so
+the two high ratios come with the top's Metal3 wire to the north quads' pin;
+why the quad's input diode does not protect it under this deck was not traced.
+No layout change was made for these findings.
+

@@ -95,6 +95,13 @@ Nothing fails at sign-off. These weaknesses stay on record:
   (`make signoff-bist-top` stops while it is more than 1% off).
 - DRC runs without the kit's extra rules and without density, as configured for blocks over 10,000
   cells (sign-off's notes); fill and density are the chip's.
+- Antennas beyond sign-off: a stricter copy of the kit's antenna deck, which does not count a
+  diode that only a higher metal joins, marks six gates in the top's GDS (route-13, top-route-8).
+  Two stand at a cumulative Metal3 ratio of 415.5 against 200: the input buffer of the quad port
+  `cfg_all_width[11]` in both north quads, which the top reaches over a long Metal3 wire. One is at
+  203.4 (`cfg_write` in `u_quad2`) and three at 200.3 to 201.9 inside an SRAM's outline in
+  `u_quad1`. Sign-off's antenna check passes at both levels; the cause of the two high ratios is not
+  yet traced, and no layout change was made for them (`runs/25_closing_make_signoff.rst`).
 - Two DRC runs of the top do not fit in the machine's 48 GB together: one was stopped by the
   out-of-memory killer at 12.5 GB (`runs/25_closing_make_signoff.rst`).
 - CI took 1,150 s at its last run, close to the 20-minute aim.
