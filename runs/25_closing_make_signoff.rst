@@ -160,6 +160,28 @@ The whole run took 198 minutes.
 - BIST through the TAP on the final netlists: fault-free and with a planted
   fault, 21 checks each. Scan shift: quad 4 of 4 chains, top 20 of 20.
 
+Release runs
+------------
+
+``signoff run --release`` on this run's layouts, each level with seven jobs:
+
+.. code-block:: text
+
+   clone of 7e2aa33:
+   SIGNOFF PASS xbar_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  record       20 of 22 items passed
+         fail excepted_endpoints: 1450, recorded as 1453 (within 0.02)
+         fail exceptions: 6, recorded as 7 (within 0.02)
+   SIGNOFF FAIL lagan_xbar (not signed off): 29 passed; failed: record
+
+   clone of a00ca90 (runs/signoff.csv from this run):
+   SIGNOFF PASS xbar_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS lagan_xbar: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The first top run compared with the figures of top-route-7, which still stood
+in that clone's ``runs/signoff.csv``: the closing run's ``--record`` renews the
+file in its own checkout, and it was committed afterwards.
+
 Hand-off views
 --------------
 

@@ -104,18 +104,18 @@ Nothing fails at sign-off. These weaknesses stay on record:
   yet traced, and no layout change was made for them (`runs/25_closing_make_signoff.rst`).
 - Two DRC runs of the top do not fit in the machine's 48 GB together: one was stopped by the
   out-of-memory killer at 12.5 GB (`runs/25_closing_make_signoff.rst`).
-- CI took 1,150 s at its last run, close to the 20-minute aim.
+- CI time: `make ci` on a clean clone of a00ca90 passed 9 of 9 in 1,303 s while a sign-off run shared
+  the machine, over the 20-minute aim; the checks run one after another.
 
 ## Release 1.1
 
 Release 1.1 is the layout of commit 7e2aa33's clean-checkout `make signoff` (route-13 and
 top-route-8), which gives `SIGNOFF PASS` at both levels.
 
-`signoff run --release` on the release's layouts, in a clone of 7e2aa33, gave `SIGNOFF PASS
-xbar_quad` (29 passed) and `SIGNOFF FAIL lagan_xbar` on record alone (29 passed): that clone's
-`runs/signoff.csv` still held top-route-7's figures (7 exceptions and 1,453 excepted endpoints,
-against 6 and 1,450), since the closing run's `--record` renews the file in its own checkout. The
-file is renewed from the closing run in the next commit.
+`signoff run --release` on the release's layouts, in a clone of commit a00ca90 (which holds the
+closing run's `runs/signoff.csv`), gives `SIGNOFF PASS xbar_quad` (29 passed) and
+`SIGNOFF PASS lagan_xbar` (30 passed). A first release run in a clone of 7e2aa33 had failed the
+top's record alone, since that clone's `runs/signoff.csv` still held top-route-7's figures.
 
 What is delivered: both levels' GDS, netlists and hand-off views from `make handoff` (LEF, Liberty
 at three corners, SPEF at three corners, an SDC for each mode, chain-order files), the test note
