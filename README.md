@@ -104,8 +104,9 @@ Nothing fails at sign-off. These weaknesses stay on record:
   yet traced, and no layout change was made for them (`runs/25_closing_make_signoff.rst`).
 - Two DRC runs of the top do not fit in the machine's 48 GB together: one was stopped by the
   out-of-memory killer at 12.5 GB (`runs/25_closing_make_signoff.rst`).
-- CI time: `make ci` on a clean clone of a00ca90 passed 9 of 9 in 1,303 s while a sign-off run shared
-  the machine, over the 20-minute aim; the checks run one after another.
+- CI time: `make ci` on a clean clone of 9c92a84, with the machine otherwise idle, passed 9 of 9 in
+  1,085 s; on a clone of a00ca90, with a sign-off run sharing the machine, it took 1,303 s. The
+  checks run one after another, so the margin to the 20-minute aim is small.
 
 ## Release 1.1
 
