@@ -51,6 +51,7 @@ module xbar_q_ingress
   logic        pace_ok;
   logic        next_is_head;
   logic        look_back;
+  logic        bus_drop;
   logic        rxr_needs_page;
   logic        bus_needs_page;
   logic [1:0]  pending_pages;
@@ -69,8 +70,6 @@ module xbar_q_ingress
   logic [3:0]  page_q;
   logic [3:0]  desc_q;
   logic        drop_q;
-  logic        head_drop;
-  logic        drop;
   logic        in_range;
   logic        store;
   logic        page_start;
@@ -111,9 +110,22 @@ module xbar_q_ingress
     end
   end
 
+  // Decide a packet's drop at its head transfer
+  // Admission and the store both use drop_q, so an enable that changes after the head cannot store
+  // a packet whose pages admission did not count.
+  assign bus_drop = open_q ? drop_q : ~dest_active[rx_dest];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+    end else if (transfer) begin
+      drop_q <= bus_drop;
+    end
+  end
+
   // Count pages that accepted beats will still take
-  assign rxr_needs_page = rxr_valid_q & (rxr_index_q[3:0] == 4'd0) & (rxr_index_q <= LAST_INDEX);
-  assign bus_needs_page = transfer & (count_q[3:0] == 4'd0) & (count_q <= LAST_INDEX);
+  assign rxr_needs_page = rxr_valid_q & ~drop_q & (rxr_index_q[3:0] == 4'd0) & (rxr_index_q <= LAST_INDEX);
+  assign bus_needs_page = transfer & ~bus_drop & (count_q[3:0] == 4'd0) & (count_q <= LAST_INDEX);
   assign pending_pages = {1'b0, rxr_needs_page} + {1'b0, bus_needs_page};
   assign need_low = 6'(PAGES_PRIORITY_0) + {4'd0, pending_pages};
   assign need_high = 6'(PAGES_HIGH_PRIORITY) + {4'd0, pending_pages};
@@ -156,10 +168,10 @@ module xbar_q_ingress
   end
 
   // Drop a packet to an inactive output, and cut one at 69 beats
-  assign head_drop = ~dest_active[rxr_dest_q];
-  assign drop = rxr_head_q ? head_drop : drop_q;
+  // drop_q still holds the decision for the registered beat, since a later head transfers one cycle
+  // after it at the earliest.
   assign in_range = rxr_index_q <= LAST_INDEX;
-  assign store = rxr_valid_q & ~drop & in_range;
+  assign store = rxr_valid_q & ~drop_q & in_range;
   assign page_start = rxr_index_q[3:0] == 4'd0;
 
   // Write the beat, taking a new page at each page start
@@ -186,7 +198,6 @@ module xbar_q_ingress
       page_q <= 4'd0;
       desc_q <= 4'd0;
       writer_dest <= 4'd0;
-      drop_q <= 1'b0;
     end else begin
       if (alloc) begin
         page_q <= alloc_page;
@@ -195,15 +206,12 @@ module xbar_q_ingress
         desc_q <= free_index;
         writer_dest <= rxr_dest_q;
       end
-      if (rxr_valid_q && rxr_head_q) begin
-        drop_q <= head_drop;
-      end
     end
   end
 
   // Report packet events
   assign packet_event = rxr_valid_q & rxr_head_q;
-  assign drop_event = rxr_valid_q & rxr_head_q & head_drop;
+  assign drop_event = rxr_valid_q & rxr_head_q & drop_q;
   assign error_event = rxr_valid_q & (rxr_index_q == LAST_INDEX) & ~rxr_last_q;
 
   assign quiet = ~open_q & ~rxr_valid_q;
