@@ -4,6 +4,7 @@ module xbar_apb_bridge (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        core_active_pclk,
+  input  logic        apb_active_returned,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -64,7 +65,7 @@ module xbar_apb_bridge (
 
   // Decide the pclk step
   assign access_waiting = apb_psel && apb_penable && !apb_pready;
-  assign start = access_waiting && !request && !acknowledge_pclk && core_active_pclk;
+  assign start = access_waiting && !request && !acknowledge_pclk && core_active_pclk && apb_active_returned;
   assign finish = access_waiting && (!core_active_pclk || (request && acknowledge_pclk));
   assign finish_error = !core_active_pclk || held_error;
 

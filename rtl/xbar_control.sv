@@ -59,6 +59,7 @@ module xbar_control (
   logic         core_active_pclk;
   logic         core_active_tck;
   logic         apb_active_clk;
+  logic         apb_active_returned;
   logic         tap_active_clk;
   logic         reg_valid;
   logic         reg_write;
@@ -89,6 +90,7 @@ module xbar_control (
     .core_active_pclk(core_active_pclk),
     .core_active_tck(core_active_tck),
     .apb_active_clk(apb_active_clk),
+    .apb_active_returned(apb_active_returned),
     .tap_active_clk(tap_active_clk)
   );
 
@@ -97,6 +99,7 @@ module xbar_control (
     .pclk(pclk),
     .apb_rst_n(apb_rst_n),
     .core_active_pclk(core_active_pclk),
+    .apb_active_returned(apb_active_returned),
     .apb_paddr(apb_paddr),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),

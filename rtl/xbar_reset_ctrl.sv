@@ -15,6 +15,7 @@ module xbar_reset_ctrl (
   output logic core_active_pclk,
   output logic core_active_tck,
   output logic apb_active_clk,
+  output logic apb_active_returned,
   output logic tap_active_clk
 );
 
@@ -103,6 +104,19 @@ module xbar_reset_ctrl (
     .rst_n(core_rst_n),
     .async_in(apb_active),
     .sync_out(apb_active_clk)
+  );
+
+  // Return the clk view of apb_active to pclk
+  // The APB bridge raises a request only once this is 1, so clk can never see the request before it
+  // sees the APB domain active. Separate crossings of two levels raised on one pclk edge may reorder.
+  xbar_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_apb_return (
+    .clk(pclk),
+    .rst_n(apb_rst_n),
+    .async_in(apb_active_clk),
+    .sync_out(apb_active_returned)
   );
 
   xbar_sync #(

@@ -86,6 +86,11 @@ from = ["u_control.bist_done", "u_control.start_acknowledge", "u_control.start_r
 reason = "four-phase handshake levels, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.apb_active_clk"]
+reason = "the clk view of the APB domain's active flag, returned into a two-flop synchronizer of pclk, which the bridge waits for before it raises a request"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_control.u_reset_ctrl.apb_active", "u_control.u_reset_ctrl.core_active", "u_control.u_reset_ctrl.tap_active"]
 reason = "each domain's reset-active flag, released into the other domains through their reset synchronizers"
