@@ -285,9 +285,10 @@ Over-length packets
 When the 69th beat of a packet arrives without ``rx_last``, it is stored as the
 packet's last beat. The port then keeps accepting beats at its pace, up to and
 including the one with ``rx_last``, and discards them. The stored 69-beat packet
-is delivered normally with ``tx_last`` on its 69th beat, and ``ERRORS`` of the
-input port is incremented once. A packet of exactly 69 beats is not
-over-length.
+is eligible from its 69th beat, as if that beat had ``rx_last``, and is
+delivered normally with ``tx_last`` on its 69th beat. ``ERRORS`` of the input
+port is incremented once, within 8 ``clk`` cycles of the 69th beat. A packet of
+exactly 69 beats is not over-length.
 
 Drops at ingress
 ~~~~~~~~~~~~~~~~
@@ -311,44 +312,55 @@ Eligibility and cut-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stored packet is eligible to leave when its destination is active and either
-its last beat has been received or the input is at least as wide as the output.
-So a packet passes through (cut-through) when the input is as wide as the
-output or wider, and is stored whole first when the input is narrower. For
-example, a packet from an x1 input to an x4 output appears on ``tx`` only after
-its ``rx_last`` has been transferred.
+its last beat (the 69th of an over-length packet, see `Over-length packets`_)
+has been received or the input is at least as wide as the output. So a packet
+passes through (cut-through) when the input is as wide as the output or wider,
+and is stored whole first when the input is narrower. For example, a packet
+from an x1 input to an x4 output appears on ``tx`` only after its ``rx_last``
+has been transferred, or its 69th beat if it is over-length.
 
 Requests and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An input that holds no output requests the outputs of its four oldest eligible
-packets, taken in order of priority (highest first) and then of arrival. A packet
-for an idle output therefore leaves even when up to three packets ahead of it
-wait for busy outputs. The input's first choice is its oldest eligible packet
-of the highest priority that has one.
+packets that it has not started, taken in order of priority (highest first) and
+then of arrival. A packet for an idle output is therefore started even when up
+to three packets ahead of it wait for busy outputs. The input's first choice is
+its oldest eligible packet of the highest priority that has one.
 
 An output carries one packet at a time, and beats of different packets never
 interleave on ``tx``. When several inputs request an output, an allocator
 chooses one of them by round robin. When every request for output ``o`` is for
 ``o`` alone, ``o`` serves the requesting inputs in increasing port number,
 wrapping from 15 to 0 and starting after the input it served last (after port
-15 following a reset or BIST). When an output is granted, the input sends its
-oldest packet of the highest priority that is eligible for that output.
+15 following a reset or BIST). When an output is granted, the input starts its
+oldest packet of the highest priority that is eligible for that output. An
+input starts a packet when it is granted an output for it or chains to it.
+While that output is stalled, this can be long before the packet shows on
+``tx``.
 
 Chaining
 ~~~~~~~~
 
 At the end of a packet the input keeps its output, with no new allocation, when
 its next first choice is eligible, is for the same output, and no other input
-contends for that output. An input contends for output ``o`` when it holds no
-output and requests ``o``, or when its first choice for ``o`` has been passed
-over twice (below). Chaining lets back-to-back packets to one output leave with
-no gap. Otherwise the input releases the output with its last beat.
+contends for that output. The input decides in the cycle after it has read the
+packet's last word from its buffer, which for a packet that passes through can
+be two cycles after its ``rx_last``. A next packet that is not its first choice
+by then does not chain. It is allocated anew and may leave after a gap. An
+input contends for output ``o`` when it holds no output and requests ``o``, or
+when its first choice for ``o`` has been passed over twice (below). Chaining
+lets back-to-back packets to one output leave with no gap. Otherwise the input
+releases the output with its last beat.
 
 Contention is registered, so a request that arrives late may see one more packet
-of the holder first. A packet for ``o`` that became eligible at least 16 cycles
-before the holder of ``o`` presents ``tx_last`` ends the chain at that packet, as
-long as its input holds no output and requests ``o``. One that becomes eligible
-later may wait for one more packet of the holder.
+of the holder first. While ``tx_ready`` of ``o`` has stayed 1 since ``o`` was
+last idle, a packet for ``o`` that became eligible at least 16 cycles (x4), 40
+cycles (x2) or 72 cycles (x1) before the holder of ``o`` presents ``tx_last``
+ends the chain at that packet, as long as its input holds no output and
+requests ``o``. One that becomes eligible later, or after a stall of ``o``, may
+wait for one more packet of the holder, and packets that the holder has already
+read into the output's FIFO leave first.
 
 Passing over
 ~~~~~~~~~~~~
@@ -359,7 +371,8 @@ choice, and it counts as contention for that output even while it holds
 another one, so the output's holder releases it at its next packet end. The
 output then goes to a requesting input by its round robin. So once a packet has
 been its input's first choice for 8 cycles, the input starts at most two
-packets for other outputs before it, as long as it stays the first choice.
+packets for other outputs before it starts that packet, as long as it stays the
+first choice.
 
 Flow order
 ~~~~~~~~~~
@@ -478,8 +491,8 @@ listed and the testbench must accept either.
      - One is matched by round robin (see `Requests and allocation`_). The
        other keeps requesting and is matched later.
    * - A new request for an output whose holder is about to chain
-     - See `Chaining`_. The holder sends at most one more packet before it
-       releases the output.
+     - See `Chaining`_. The holder starts at most one more packet before it
+       releases the output, besides those already in the output's FIFO.
    * - An output is granted but was disabled in the meantime
      - The input sends nothing and releases the output. The packet is discarded
        by the input later and counted in ``RX_DROPS``.
@@ -539,10 +552,10 @@ within 20 ``pclk`` cycles of its setup phase while ``clk`` runs at 125 MHz.
 
 An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, with no effect,
 when its address is not in the map below, when the ``clk`` domain is in reset,
-or when ``rst_n`` cuts it. Every other access ends with ``apb_pslverr`` = 0.
-Addresses are byte addresses and registers are 32 bits wide. An address with
-bits [1:0] other than 0 is not in the map. Writes to read-only registers and
-fields are ignored without error. Unused bits read 0.
+or when ``rst_n`` cuts it, as `Resets`_ describes. Every other access ends with
+``apb_pslverr`` = 0. Addresses are byte addresses and registers are 32 bits
+wide. An address with bits [1:0] other than 0 is not in the map. Writes to
+read-only registers and fields are ignored without error. Unused bits read 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -644,9 +657,9 @@ The five per-port counters are 16 bits wide and wrap from ``0xFFFF`` to 0. A
 write sets the counter to the written value. An event in the same ``clk`` cycle
 as a write is added on top, and a read in the same cycle as an event returns the
 value before the event. ``RX_PACKETS``, ``TX_PACKETS`` and ``ERRORS`` count
-their event within 8 ``clk`` cycles of the transfer that causes it. Once traffic
-has stopped and every port is idle, every counter is final. The events are
-these:
+their event within 8 ``clk`` cycles of the transfer that causes it, which for
+``ERRORS`` is the 69th beat (see `Over-length packets`_). Once traffic has
+stopped and every port is idle, every counter is final. The events are these:
 
 .. list-table::
    :header-rows: 1
@@ -802,9 +815,11 @@ No port accepts a transfer while the logic behind it is in reset:
   ``tx_valid`` are 0. ``rx_ready`` stays 0 for at least two ``clk`` edges after
   ``rst_n`` rises and rises no later than the 8th edge.
 * An APB access that starts while ``rst_n`` is low, or is in progress when it
-  falls, ends with ``apb_pslverr`` = 1. An access that starts within 4
-  ``pclk`` cycles after ``rst_n`` rises may also end that way, with no effect.
-  Any later access is performed.
+  falls, ends with ``apb_pslverr`` = 1. If ``rst_n`` falls less than three
+  ``pclk`` periods before the ``pclk`` edge at which the access completes, the
+  access may instead end with ``apb_pslverr`` = 0, performed before the reset.
+  An access that starts within 4 ``pclk`` cycles after ``rst_n`` rises may also
+  end with ``apb_pslverr`` = 1, with no effect. Any later access is performed.
 * ``apb_pready`` is 0 while ``presetn`` is low and for two ``pclk`` edges after
   it rises. An access that starts in that time is held and then performed
   normally.
