@@ -76,3 +76,6 @@ CI_THREADS_ci-alloc-iters = $(SIM_JOBS)
 
 ci-alloc-iters:
 	@$(MAKE) --no-print-directory sim-iters3-workload sim-iters3-random
+
+CI_ITEMS += test-apb-reset-skew
+CI_THREADS_test-apb-reset-skew := 1

@@ -396,6 +396,82 @@
     drain(3000, "buffer top four");
   endtask
 
+  // Send a head right behind a packet dropped at ingress, with the buffer at an admission limit
+  // The dropped packet takes no page, so the head must be taken as if the drop had not happened: with 10
+  // free pages in its first cycle on the pins, with 5 free pages and priority 1 to 3 in its second.
+  task automatic probe_drop_then_head(input int inputs [$], input int outputs [$]);
+    int held_pages [8];
+    int drop_lengths [8];
+    int head_priorities [8];
+    int drops [PORTS];
+    int heads [PORTS];
+    int all_heads [$];
+    int holders [$];
+    int drops_before [PORTS];
+    int drops_after [PORTS];
+    int disabled;
+    string cycles;
+    held_pages = '{6, 11, 6, 6, 6, 11, 6, 11};
+    drop_lengths = '{1, 1, 2, 17, MAX_BEATS, 17, 1, 2};
+    head_priorities = '{0, 1, 0, 0, 0, 3, 2, 2};
+    holders = outputs[0:3];
+    disabled = outputs[7];
+    configure_port(disabled, 1'b0, WIDTH_X4, 2000);
+    read_counters(inputs, REG_RX_DROPS, drops_before);
+    hold_outputs(holders);
+    set_pages_exact(inputs, 1'b1);
+
+    // Fill 6 or 11 pages, then queue the dropped packet and the head behind it
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      void'(new_packet(inputs[k], holders[k % 4], 1, MAX_BEATS));
+      if (held_pages[k] == 11) begin
+        void'(new_packet(inputs[k], holders[k % 4], 1, MAX_BEATS));
+      end
+      void'(new_packet(inputs[k], holders[k % 4], 1, 1));
+      drops[k] = new_packet(inputs[k], disabled, 1, drop_lengths[k]);
+      heads[k] = new_packet(inputs[k], holders[k % 4], head_priorities[k], 2);
+      all_heads.push_back(heads[k]);
+    end
+    wait_state(all_heads, PACKET_ACCEPTED, 800, "buffer drop then head");
+
+    // Check the cycle on the pins in which each head was taken
+    cycles = "";
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      int cycle;
+      int allowed;
+      cycle = packet_accept_edge[heads[k]] - packet_complete_edge[drops[k]];
+      allowed = (held_pages[k] <= 6) ? 1 : 2;
+      cycles = {cycles, $sformatf(" %0d", cycle)};
+      check(packet_state[drops[k]] == PACKET_DROPPED,
+            $sformatf("buffer: packet %0d for disabled tx%0d was not dropped at rx%0d", drops[k], disabled,
+                      inputs[k]));
+      check(pages_held[inputs[k]] == held_pages[k] + 1,
+            $sformatf("buffer: rx%0d holds %0d pages with the head, expected %0d", inputs[k], pages_held[inputs[k]],
+                      held_pages[k] + 1));
+      check(cycle >= 1 && cycle <= allowed,
+            $sformatf("buffer: rx%0d took the priority-%0d head behind a dropped %0d-beat packet in its cycle %0d with %0d free pages, by cycle %0d expected",
+                      inputs[k], head_priorities[k], drop_lengths[k], cycle, 16 - held_pages[k], allowed));
+    end
+    note($sformatf("buffer: heads behind dropped packets at rx%0d to rx%0d taken in cycles%s", inputs[0],
+                   inputs[inputs.size() - 1], cycles));
+    wait_cycles(20);
+    set_pages_exact(inputs, 1'b0);
+    release_outputs(holders);
+    drain(3000, "buffer drop then head");
+    configure_port(disabled, 1'b1, WIDTH_X4, 2000);
+
+    // Count each dropped packet once
+    read_counters(inputs, REG_RX_DROPS, drops_after);
+    /*verilator unroll_disable*/
+    foreach (inputs[k]) begin
+      check(drops_after[inputs[k]] - drops_before[inputs[k]] == 1,
+            $sformatf("buffer: RX_DROPS of port %0d rose by %0d for 1 packet dropped at ingress", inputs[k],
+                      drops_after[inputs[k]] - drops_before[inputs[k]]));
+    end
+  endtask
+
   // Fill the buffers of each half of the ports in turn against the other half
   task automatic buffer_probes();
     int low_half [$];
@@ -415,6 +491,7 @@
       probe_age(inputs, outputs);
       probe_reuse(inputs, outputs);
       probe_top_four(inputs, outputs);
+      probe_drop_then_head(inputs, outputs);
       note($sformatf("limits: buffer probes of rx%0d to rx%0d done", inputs[0], inputs[7]));
     end
   endtask
