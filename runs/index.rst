@@ -468,3 +468,6 @@ Records:
   traced to long Metal3 and Metal4 wires just under OpenROAD's limit, and the
   stage ``11_antenna`` made one rule for both levels, with its trial on a copy
   of route-14.
+- ``32_rtl_faults.rst``: two RTL faults after freeze, a head accepted late behind
+  a packet dropped at ingress and an APB access refused after ``presetn``, their
+  mends and the tests that fail before them.
