@@ -29,25 +29,7 @@ if {![llength $gates]} {
 remove_fillers
 global_route -start_incremental
 
-# A point just outside a block's edge nearest to one of its pins, inside the core
-proc outside_edge {box x y master} {
-  set core [[ord::get_db_block] getCoreArea]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-  switch [lindex [lsort -real -stride 2 -index 0 $gaps] 1] {
-    west {set x [expr {[$box xMin] - $width}]}
-    east {set x [$box xMax]}
-    south {set y [expr {[$box yMin] - $height}]}
-    north {set y [$box yMax]}
-  }
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
-  return [list $x $y]
-}
-
-# Put a diode against each marked gate, or outside each block input near a marked gate inside it
+# Put a diode against each marked gate
 # The deck counts a diffusion for a gate only from the metal step that joins it, so the diode must
 # stand close enough to the pin that the router joins the two below the net's long wire.
 set block [ord::get_db_block]
@@ -86,13 +68,8 @@ foreach gate $gates {
   set diode [odb::dbInst_create $block $diode_master "deck_diode_[incr ::deck_diodes]"]
   [$diode findITerm A] connect $net
   lassign [[$found findITerm $pin_name] getAvgXY] pin_found pin_x pin_y
-  if {[[$found getMaster] isBlock]} {
-    set location [outside_edge [$found getBBox] $pin_x $pin_y $diode_master]
-  } else {
-    $diode setOrient [$found getOrient]
-    set location [list [expr {$pin_x - [$diode_master getWidth] / 2}] [[$found getBBox] yMin]]
-  }
-  $diode setLocation {*}$location
+  $diode setOrient [$found getOrient]
+  $diode setLocation [expr {$pin_x - [$diode_master getWidth] / 2}] [[$found getBBox] yMin]
   $diode setPlacementStatus PLACED
   if {$net ni $nets} {
     lappend nets $net

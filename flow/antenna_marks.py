@@ -44,31 +44,6 @@ def lef_pins(paths):
     return pins
 
 
-def block_inputs(paths):
-    """Rectangles of each input pin of each block, in the block's own frame."""
-    pins = {}
-    for path in paths:
-        block = pin = direction = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                block = words[1]
-            elif words[0] == "PIN" and block:
-                pin, direction = words[1], None
-            elif words[0] == "DIRECTION" and pin:
-                direction = words[1]
-            elif words[0] == "RECT" and pin and direction == "INPUT":
-                box = kdb.DBox(*(float(value) for value in words[1:5]))
-                pins.setdefault(block, {}).setdefault(pin, []).append(box)
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-    if paths and not pins:
-        raise SystemExit(f"antenna_marks: FAIL no input pins in {' '.join(paths)}")
-    return pins
-
-
 def gate_pin(layout, cell, point, pins):
     """Input pin of a cell whose Metal1 joins the poly of the gate at a point in the cell's frame."""
     def region(layer):
@@ -99,9 +74,6 @@ def main():
     parser.add_argument("--list", required=True, help="marked gates, one a line")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs for the pins")
     parser.add_argument("--blocks", action="append", default=[], help="block that runs this stage at its own level")
-    parser.add_argument("--block-lef", action="append", default=[], help="abstract of a block, for its input pins")
-    parser.add_argument("--pin-radius", type=float, default=40.0,
-                        help="block inputs within this distance of a marked gate inside the block get a diode")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--timeout", type=float, default=3600)
     parser.add_argument("--limit", type=float, default=200.0)
@@ -138,7 +110,6 @@ def main():
     layout = kdb.Layout()
     layout.read(args.gds)
     pins = lef_pins(args.lef)
-    inputs = block_inputs(args.block_lef)
     gatpoly = layout.find_layer(*GATPOLY)
     gates = {}
     left = 0
@@ -162,32 +133,13 @@ def main():
             unresolved += 1
             continue
 
-        # A gate inside a block is charged through the block's input pins by this level's wires
-        # Its input buffer stands near the pin, but the block's own diode may join only above this level's
-        # wire. Each input pin near the gate gets a diode outside the block's edge, since the abstract does
-        # not tell which pin feeds the gate.
+        # A gate deeper down is charged through a block's or macro's pin, which a diode here cannot reach
+        # The route's own diodes stand at the SRAM inputs, and a block's gates are that level's.
         if len(path) > 1:
             block = layout.cell(path[0].inst().cell_index).name
-            placement = path[0].inst().dcplx_trans
-            local = placement.inverted() * center
-            if block in args.blocks and block in inputs:
-                distances = []
-                for name, boxes in inputs[block].items():
-                    pin_center = boxes[0].center()
-                    distances.append((pin_center.distance(local), name, pin_center))
-                distances.sort(key=lambda item: item[0])
-                near = [item for item in distances if item[0] <= args.pin_radius] or distances[:4]
-                say(f"  {mark['category']} {ratio:.1f} at {center.x:.2f}, {center.y:.2f} is on a gate inside block "
-                    f"{block} at {local.x:.2f}, {local.y:.2f}, charged through its pins: diodes on {len(near)} "
-                    f"inputs within {near[-1][0]:.1f} um")
-                for distance, name, pin_center in near:
-                    point = placement * pin_center
-                    key = (block, round(placement.disp.x, 3), round(placement.disp.y, 3), name)
-                    if key not in gates or ratio > gates[key][1]:
-                        gates[key] = (point, ratio, mark["step"])
-                continue
             if tuple(mark["polygon"]) not in deeper:
-                say(f"  {mark['category']} {ratio:.1f} at {center.x:.2f}, {center.y:.2f} is on a gate inside macro "
+                kind = "block" if block in args.blocks else "macro"
+                say(f"  {mark['category']} {ratio:.1f} at {center.x:.2f}, {center.y:.2f} is on a gate inside {kind} "
                     f"{block}, charged through its pins, left as it is")
             deeper.add(tuple(mark["polygon"]))
             left += 1

@@ -211,7 +211,7 @@ $(2)/11_antenna.odb: $(2)/10_size.odb $(2)/antenna.digest $(3)
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(2)/antenna/gds.log 2>&1 || { tail -20 $(2)/antenna/gds.log; exit 1; }
 	@$(PYTHON_EXE) flow/antenna_marks.py --gds $(2)/antenna/10_size.gds --top $(1) --out $(2)/antenna \
 	  --list $(2)/antenna/gates.txt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(addprefix --blocks ,$(notdir $(basename $(filter %.lef,$(3))))) $(addprefix --block-lef ,$(filter %.lef,$(3))) \
+	  $(addprefix --blocks ,$(notdir $(basename $(filter %.lef,$(3))))) \
 	  --threads $$(ANTENNA_THREADS) --timeout $$(ANTENNA_TIMEOUT) > $(2)/antenna/marks.log 2>&1 \
 	  || { tail -20 $(2)/antenna/marks.log; exit 1; }
 	@grep -v "^strict_antenna:  " $(2)/antenna/marks.log | tail -12
