@@ -131,6 +131,18 @@ log "quad clock branch of 9 buffers built"
 repair_clock_nets -max_wire_length 250
 detailed_placement
 
+# Keep the quads' branch on the clk port's own net
+# The repair can buffer the port's net, and a buffer shared by the branch and the register trees would
+# take the delay stages below to both sides: 40 stages left both 5 ns later and hold repair at the quads'
+# rx_data pins ran out of buffers. The branch's root stands 50 um from the port.
+set branch_input [[$block findInst quad_clock_root] findITerm A]
+set branch_net [$branch_input getNet]
+if {$branch_net ne $clock_port_net} {
+  $branch_input disconnect
+  $branch_input connect $clock_port_net
+  log "quad clock branch moved from [$branch_net getName] back onto the clk port's net"
+}
+
 # Delay the register trees' root until the quads' registers and the top's meet
 # The quad's clock pin sees the branch delay, and its registers the quad's own insertion delay on top.
 # Both sides are read with propagated clocks, after each step's legalization.
