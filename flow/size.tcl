@@ -37,7 +37,8 @@ log "$upsized buffers added by the repair, each sized to sg13g2_buf_8"
 # Size up each driver that still breaks the capacitance or slew limit
 # repair_design left route-10's in_data_q[24] (329.9 fF against 300 fF) and route-11's place14954, an
 # sg13g2_buf_1 driving 314 fF over 700 um, as they were, and top-route-7's two slew misses of 2.55 ns
-# against 2.507 ns. The next larger cell of the same function keeps the net.
+# against 2.507 ns. The next larger cell of the same function keeps the net. A pin of a bus, such as
+# an SRAM's A_ADDR[1] at 0.64 ns against 0.595 ns, is matched too.
 set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   sta::redirect_string_begin
@@ -45,7 +46,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin_name]} continue
+    if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin_name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
@@ -83,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {$next eq ""} continue
     log "[$inst getName] over the capacitance or slew limit: $master to $next"
-    replace_cell [get_cells [$inst getName]] $next
+    $inst swapMaster [[ord::get_db] findMaster $next]
     incr resized
   }
   if {!$resized} break
