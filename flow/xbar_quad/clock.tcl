@@ -7,18 +7,23 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -distance_between_buffers 150 -apply_ndr none
 repair_clock_nets
 
-# Give each sink that the builder hung on a trunk net far from its driver a buffer of its own
+# Give each sink that the builder hung on a trunk net a buffer of its own
 # Route-11's builder put g_port[0].u_port.bist_a_data[18] on a level-7 net, 700 um from its driver
 # beside that net's leaf buffers, and its clock pin slew read 210 ps at the typical corner against
-# 150 ps. A buf_8 beside the sink takes the far end of the net, as the leaf buffers there do.
+# 150 ps. A buf_8 beside the sink takes the far end of the net, as the leaf buffers there do. A sink
+# near its driver sees the trunk's slew all the same: route-16's g_port[1].u_port.bist_a_data[14],
+# 55 um from the driver of a 1,251 um trunk, read 153 ps. So every sink on a net that feeds the
+# builder's own buffers gets one, which also puts it at the leaf level with the others.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tap_distance [ord::microns_to_dbu 100]
 set far_sinks {}
+set near_sinks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set buffers 0
+  set trunk 0
   set sinks {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -26,6 +31,9 @@ foreach net [$block getNets] {
       set driver $iterm
     } elseif {[string match sg13g2_buf_* [$master getName]]} {
       incr buffers
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set trunk 1
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks $iterm
     }
@@ -36,6 +44,9 @@ foreach net [$block getNets] {
     lassign [$sink getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_distance} {
       lappend far_sinks [list $net $sink]
+    } elseif {$trunk} {
+      lappend far_sinks [list $net $sink]
+      incr near_sinks
     }
   }
 }
@@ -54,7 +65,7 @@ foreach entry $far_sinks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-log "$taps sinks over 100 um from their trunk net's driver given a buffer of their own"
+log "[expr {$taps - $near_sinks}] sinks over 100 um from their trunk net's driver and $near_sinks nearer ones given a buffer of their own"
 
 # Take the SRAM clock pins off the delay chains that the builder adds to balance them
 # The chains clock the SRAMs after the registers, against a hold time of 0.72 ns at the slow corner
