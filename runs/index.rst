@@ -405,6 +405,51 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 411,196
+   * - route-15
+     - quad
+     - mended RTL (ingress drop, APB bridge), route-14's flow; early sign-off run: one SRAM pin's slew 0.640 ns against 0.595 ns (A_ADDR[1]), left by the size stage's pattern; withdrawn
+     - +0.204 (flow)
+     - 0.000
+     - +0.031 (flow)
+     - 0
+     - 
+     - 
+   * - top-route-11
+     - top
+     - on route-15; clock tree stopped: the balance delayed the quads' branch with the register trees (40 stages), hold repair at the quads' rx_data pins ran out of buffers (RSZ-0060)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-16
+     - quad
+     - route-15 with the size stage's bus pins matched (driver of A_ADDR[1] to sg13g2_buf_2); sign-off: FAIL, clocks: one pin at 152.98 ps against 150 ps at the typical corner; 76.7 mW, IR 0.045%
+     - +0.188
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 825,550
+   * - top-route-12
+     - top
+     - on route-16 with the clock balance fix (7 delay stages, 153 hold buffers at the tree); 11_antenna: three gates at 310.4 to 320.9 given diodes; sign-off: FAIL, 28 passed, levels failed with route-16; 337.5 mW, IR 0.788%
+     - +0.353
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 409,692
+   * - route-17
+     - quad
+     - trial: route-16 from its clock tree with a buffer of its own for every register on a trunk net (aea46df); sign-off: PASS, 29 passed; clock pin slew 49.66 ps; 76.9 mW; the top not rebuilt on it
+     - +0.146
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 825,398
 
 Records:
 
@@ -471,3 +516,6 @@ Records:
 - ``32_rtl_faults.rst``: two RTL faults after freeze, a head accepted late behind
   a packet dropped at ingress and an APB access refused after ``presetn``, their
   mends and the tests that fail before them.
+- ``33_closing_make_signoff.rst``: ``make signoff`` from a clean checkout of the
+  mended RTL (route-16, top-route-12), the fixes of its two stops, route-16's
+  clock slew miss and the trial of its fix (route-17).
