@@ -7,27 +7,57 @@ packet to its output. The block is built as a quad partition `xbar_quad` (four p
 placed four times under the top level `lagan_xbar`, which holds the allocator, the crossbar, the APB
 register bridge, the TAP and the BIST controller.
 
-![Routed top level](runs/lagan_xbar_routed.png)
+![Routed top level, top-route-12](runs/lagan_xbar_routed.png)
 
 ## Status
 
-Both levels pass sign-off. The closing run of release 1.2 is one `make signoff` from a clean
-checkout with an empty `build/`, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's
-route, so that every stage from the route on was built from 1f3ed19 and the earlier ones were kept
-by their content digests (`runs/30_closing_make_signoff.rst`):
+The RTL at this commit carries two mends made after release 1.2: the ingress admits a head right
+behind a dropped packet in time, and the APB bridge no longer refuses an access held across
+`presetn` (RTL freeze, below). Its closing run began as one `make signoff` from a clean checkout
+with an empty `build/` (route-16 and top-route-12, `runs/33_closing_make_signoff.rst`). It was
+stopped after the layouts for want of time, and only sign-off itself and the top's stricter antenna
+item ran on them. It does not pass sign-off:
+
+    SIGNOFF FAIL xbar_quad (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL lagan_xbar (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+One clock pin of route-16 reads 152.98 ps of slew at the typical corner against 150 ps, and the
+top's levels check fails with it, since it needs the quad's own run to pass. The clock script's
+fix, a buffer of its own for every register on a trunk net, came after the run's commit (aea46df).
+On route-17, the quad alone rebuilt from its clock tree with that fix, the pin's slew is 49.66 ps
+and the quad passes sign-off. The top has not been rebuilt on it, so no layout of the mended RTL is
+signed off at both levels yet. A `make signoff` of this commit is the next step.
+
+| Figure | route-16 | route-17 (trial, quad alone) | top-route-12 |
+|---|---|---|---|
+| Sign-off | FAIL, 27 passed; clocks failed | PASS, 29 passed | FAIL, 28 passed; levels failed (the quad's run) |
+| Setup slack, slow corner (func, capture, bist) | +0.188 ns | +0.146 ns | +0.353 ns |
+| Hold slack, every corner | +0.031 ns | +0.058 ns | +0.022 ns |
+| Clock pin slew, typical corner (limit 150 ps) | 152.98 ps | 49.66 ps | 77.5 ps |
+| Power, typical corner | 76.7 mW | 76.9 mW | 337.5 mW |
+| Static IR drop (quad 0.6%, top 1.0%) | 0.045% | 0.044% | 0.788% |
+| Mutants caught, all and control (85% and 70%) | 86.7% and 80% | 86.7% and 80% | 93.3% and 85% |
+| Stricter antenna deck, every gate at 200 | no gate over 200 on the sized quad (the flow's `11_antenna` stage); the item did not run | one gate at 200.2 given a diode; not checked after | PASS, no gate over 200, route-16 inside (`make signoff-antenna-top`) |
+
+Figures are sign-off's, each from the run named in its column. The project's own items of `make
+signoff` other than the top's stricter antenna deck did not run on these layouts (run record 33).
+
+Release 1.2 (route-14 and top-route-10), built from the RTL before the two mends, is the last
+layout that passes sign-off at both levels. Its closing run was one `make signoff` from a clean
+checkout, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's route
+(`runs/30_closing_make_signoff.rst`):
 
     SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-The quad is route-14 and the top top-route-10. Lock is not applicable in a clone without the
-locked copy, as in CI, and record because the run wrote its figures to `runs/signoff.csv`. No
-pending row of sign-off's checks is left at either level; `signoff/pending` holds the two of the
-project's own, one for each level's stricter antenna item.
+Lock is not applicable in a clone without the locked copy, as in CI, and record because the run
+wrote its figures to `runs/signoff.csv`. `signoff/pending` holds two of the project's own rows, one
+for each level's stricter antenna item, and none of sign-off's checks. Lock, which compares the
+specification's limits, passed 2 of 2 at both levels in a checkout where the locked copy is present.
 
-Of the project's own 18 sign-off checks in the same run, 16 passed. The stricter antenna deck
-fails at both levels: two quad gates at 200.2, and at the top six gates, the worst at 219.1. The repair for these marks, the `11_antenna` stage, landed after the run's commit
-(`runs/29_strict_antenna_top.rst`). Lock, which compares the specification's limits, passed 2 of 2
-at both levels in a checkout where the locked copy is present.
+Of the project's own 18 sign-off checks in release 1.2's run, 16 passed. The stricter antenna
+deck failed at both levels: two quad gates at 200.2, and at the top six gates, the worst at 219.1.
+The table below gives release 1.2's figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,7 +105,13 @@ report, a review row or a failing test.
 | `lagan_xbar` | 36,126 cells, 387,607 um2 | four quads, 8,735,800 um2 | top-route-1 final database |
 
 After freeze the crossbar's select register was kept in three copies, one for each group of three
-slices, with its reason from top-route-4's slack report (`runs/20_select_copies.rst`).
+slices, with its reason from top-route-4's slack report (`runs/20_select_copies.rst`). Two faults
+found against the interface specification were mended after release 1.2, each with a test that
+fails on the RTL before the mend (`runs/32_rtl_faults.rst`): the ingress now decides a packet's drop
+at its head transfer, so that a head right behind a dropped packet is admitted in time, and the APB
+bridge raises a request only once `pclk` sees the APB domain active in `clk`. The top gains two
+flops, so `SCAN_INFO` and the test note's chain tables follow the new stitching. Both mends went
+through new layouts; no ECO script or patch was written for them.
 
 The outline of RTL freeze is 1,583 by 1,445 um for the quad (53% utilization at 1.1 to 1) and at
 most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um ring margins, a
@@ -84,8 +120,17 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 ## Open items
 
-Nothing fails at sign-off. These misses and weaknesses stay on record:
+These misses and weaknesses stay on record:
 
+- No layout of the mended RTL passes sign-off at both levels. Route-16 fails one clock pin's slew
+  (152.98 ps against 150 ps at the typical corner), and top-route-12 fails its levels check with
+  it. The fix (aea46df) passes on route-17, the quad alone, and the top has not been rebuilt on it.
+  The project's own items of `make signoff` except the top's stricter antenna deck have not run on
+  the mended RTL's layouts (run record 33).
+
+- The stricter antenna deck passes on top-route-12, whose GDS holds route-16, with no gate over
+  200; the quad's own item did not run on route-16, whose own stage found no gate over 200. The
+  rest of this item is about release 1.2.
 - The stricter antenna deck fails at both levels on route-14 and top-route-10 (quad 2 gates at
   200.2; top 6 gates up to 219.1). Sign-off's antenna check passes. The marks are gates whose diode or driver joins above the wire that
   charges them, or that OpenROAD reads just under its limit (`runs/27_strict_antenna.rst`,
@@ -130,7 +175,8 @@ Nothing fails at sign-off. These misses and weaknesses stay on record:
   items side by side and never two top DRC runs at once. The top's stricter antenna deck takes
   about 5.8 GB at three threads and may run beside the top's DRC. The memory of the items running
   together has not been measured.
-- CI time: `make ci` runs its checks side by side. On a clean clone of 87e6fa9 with an empty HOME
+- CI time: `make ci` runs its checks side by side. On a clean clone of 8246e49 it passed 11 of 11 in
+  1,066 s at 11 cores, beside the top's stricter antenna deck at four threads. On a clean clone of 87e6fa9 with an empty HOME
   and all 15 cores, it passed 10 of 10 in 635 s, while one other job used up to 4 threads. The
   top's function run (635 s at 7 cores, mutants included) was the longest; the quad's flow and
   early run took 601 s. With the checks one after another, a clean clone of 9c92a84 took 1,085 s
@@ -185,6 +231,7 @@ protocol models (installed by `make model`). The kit is IHP SG13G2 at `$PDK_ROOT
 | `make sim` | every bench run on the RTL (`make sim-workload` for one) |
 | `make sim-iters2`, `make sim-iters3`, `make sim-alloc-iters` | every bench run with `ALLOC_ITERS` at 2 or 3, each setting in its own build (`make sim-iters3-random` for one), and the throughput under uniform traffic at 1, 2 and 3 iterations. CI runs workload and random at 3, and `make signoff` runs all of them |
 | `make test-bist-fault` | BIST through the TAP with faulty macro models |
+| `make test-apb-reset-skew` | an APB write held across `presetn`, with one synchronizer input of the bridge delayed within the crossings' 8 ns bound and the `clk` phase swept (Icarus Verilog, in CI) |
 | `make model` | the Murphi models of the allocation protocol, outside CI |
 | `make flow-quad`, `make flow-top` | each level through placement, with timing reports in every mode |
 | `make flow-final-quad`, `make flow-final-top` | each level through scan, clock tree, routing, ECO and GDS |
@@ -201,7 +248,7 @@ like; a clean checkout starts with it empty.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests (BIST with a planted fault, four-state reset, scan shift) |
+| `tests/` | the project's own tests (BIST with a planted fault, four-state reset, scan shift, APB access across `presetn` with skewed crossings) |
 | `model/` | the protocol models and the reference model |
 | `constraints/` | SDC of each level, all four timing modes |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, power, clock and ECO files |
