@@ -166,7 +166,7 @@ $(2)/final.gds: $(2)/final.odb $(8)
 $(2)/timing.digest: flow-force
 	$$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/timing.tcl $(FLOW_REPO)/flow/$(1)/setup.tcl \
 	  $(FLOW_REPO)/constraints/$(1).sdc,,$(THREADS_$(1)))
-$(foreach stage,4_global 5_place 6_cts 7_groute 8_route 9_eco 10_size 11_antenna,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
+$(foreach stage,4_global 5_place 6_cts 7_groute 8_route 9_eco 10_size 11_antenna 12_slew,$(foreach mode,$(FLOW_MODES),$(eval $(call report,$(1),$(2),$(stage),$(mode)))))
 endef
 
 # Cells' layouts and abstracts for streaming
@@ -176,9 +176,9 @@ FLOW_GDS_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 FLOW_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# Both levels' final databases come from their stricter antenna stage
+# The quad's final database comes from its stricter antenna stage, the top's from its slew ECO after it
 FINAL_SOURCE_xbar_quad := 11_antenna
-FINAL_SOURCE_lagan_xbar := 11_antenna
+FINAL_SOURCE_lagan_xbar := 12_slew
 
 QUAD_STITCH_LIBS := --liberty slow:$(QUAD_DIR)/views/xbar_quad_slow.lib --liberty fast:$(QUAD_DIR)/views/xbar_quad_fast.lib
 
@@ -222,6 +222,23 @@ $(2)/11_antenna.odb: $(2)/10_size.odb $(2)/antenna.digest $(3)
 endef
 $(eval $(call antenna_stage,xbar_quad,$(QUAD_DIR),))
 $(eval $(call antenna_stage,lagan_xbar,$(TOP_DIR),$(QUAD_DIR)/views/xbar_quad.lef $(QUAD_DIR)/final.gds))
+
+# Last ECO of the top on the extracted wires of its stricter antenna stage: a buffer against each
+# slew or capacitance violator that the ECO routes left (flow/slew_eco.tcl). The quad's stages
+# keep their inputs.
+$(TOP_DIR)/slew.digest: flow-force
+	$(call digest,$(FLOW_REPO)/$(FLOW_TOOLS) $(FLOW_REPO)/flow/slew_eco.tcl $(FLOW_REPO)/flow/lagan_xbar/setup.tcl \
+	  $(FLOW_REPO)/constraints/lagan_xbar.sdc,,$(THREADS_lagan_xbar))
+$(TOP_DIR)/11_antenna.spef: $(TOP_DIR)/11_antenna.odb $(TOP_DIR)/extract.digest
+	@$(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_EXTRACT_STAGE=11_antenna $(OPENROAD) \
+	  -threads $(THREADS_lagan_xbar) -exit flow/extract.tcl > $(TOP_DIR)/extract_antenna.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/extract_antenna.log; exit 1; }
+$(TOP_DIR)/12_slew.odb: $(TOP_DIR)/11_antenna.odb $(TOP_DIR)/11_antenna.spef $(TOP_DIR)/slew.digest
+	@echo "flow: lagan_xbar slew and capacitance ECO"
+	@$(FLOW_RUN) FLOW_DESIGN=lagan_xbar FLOW_DIR=$(TOP_DIR) FLOW_ECO_SOURCE=11_antenna FLOW_ECO_STAGE=12_slew $(OPENROAD) \
+	  -threads $(THREADS_lagan_xbar) -exit flow/slew_eco.tcl > $(TOP_DIR)/slew.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/slew.log; exit 1; }
+	@grep "^flow:" $(TOP_DIR)/slew.log | tail -3
 
 # Quad views for the top: abstract LEF and Liberty, one corner a session, then the pins' antenna figures
 # FLOW_ABSTRACT_SOURCE=6_cts gives early estimated views from the quad with its tree.
@@ -339,7 +356,7 @@ $(FLOW_REPO)/runs/%_routed.png: $(FLOW_BUILD)/%/final.gds
 
 # Levels
 flow-final-quad: $(QUAD_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/11_antenna_$(mode).txt)
-flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/11_antenna_$(mode).txt)
+flow-final-top: $(TOP_DIR)/final.gds $(foreach mode,$(FLOW_MODES),$(TOP_DIR)/reports/12_slew_$(mode).txt)
 flow-cts-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/6_cts_$(mode).txt)
 flow-groute-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/7_groute_$(mode).txt)
 flow-quad: $(foreach mode,$(FLOW_MODES),$(QUAD_DIR)/reports/5_place_$(mode).txt)
