@@ -6,19 +6,19 @@ lagan_xbar,bench_head_latency_cycles,10
 lagan_xbar,bench_workload_beats_per_cycle,16
 lagan_xbar,bench_workload_window_end_ns,13952
 lagan_xbar,bench_workload_window_start_ns,2912
-lagan_xbar,cell_area_um2,409692
+lagan_xbar,cell_area_um2,407834
 lagan_xbar,core_area_um2,1.14505e+07
 lagan_xbar,die_area_um2,1.20877e+07
 lagan_xbar,excepted_endpoints,1458
 lagan_xbar,exceptions,6
-lagan_xbar,hold_slack_ns,0.021829
+lagan_xbar,hold_slack_ns,0.025802
 lagan_xbar,max_delays_ns,8
 lagan_xbar,period_ns,8
-lagan_xbar,power_mw,337.506
-lagan_xbar,setup_slack_ns,0.352614
+lagan_xbar,power_mw,337.769
+lagan_xbar,setup_slack_ns,0.386467
 lagan_xbar,synth_cells,33097
 lagan_xbar,timed_endpoints,27452
-lagan_xbar,wire_length_um,4.0283e+06
+lagan_xbar,wire_length_um,3.94723e+06
 xbar_quad,bench_bist_end_ns,74713.1
 xbar_quad,bench_bist_start_ns,31614.1
 xbar_quad,bench_cycles,2114
@@ -26,15 +26,15 @@ xbar_quad,bench_head_latency_cycles,10
 xbar_quad,bench_workload_beats_per_cycle,16
 xbar_quad,bench_workload_window_end_ns,13952
 xbar_quad,bench_workload_window_start_ns,2912
-xbar_quad,cell_area_um2,825550
+xbar_quad,cell_area_um2,825398
 xbar_quad,core_area_um2,2.24614e+06
 xbar_quad,die_area_um2,2.28744e+06
 xbar_quad,excepted_endpoints,0
 xbar_quad,exceptions,2
-xbar_quad,hold_slack_ns,0.031025
+xbar_quad,hold_slack_ns,0.058362
 xbar_quad,period_ns,8
-xbar_quad,power_mw,76.7015
-xbar_quad,setup_slack_ns,0.187779
+xbar_quad,power_mw,76.8808
+xbar_quad,setup_slack_ns,0.145993
 xbar_quad,synth_cells,47009
 xbar_quad,timed_endpoints,58592
-xbar_quad,wire_length_um,3.31185e+06
+xbar_quad,wire_length_um,3.31147e+06
