@@ -8,9 +8,9 @@ buses. The behavior at every port is specified in the Lagan-XBAR interface
 document. These notes cover what you must provide around the block, how to
 place and power it, and what the hand-off views contain.
 
-Figures from a layout come from release 1.2, the clean-checkout closing run:
-route-14 of ``xbar_quad`` and top-route-10 of ``lagan_xbar``, both passing
-sign-off.
+Figures from a layout come from the closing run of the RTL with the ingress
+and APB bridge mends: route-17 of ``xbar_quad`` and top-route-13 of
+``lagan_xbar``, both passing sign-off.
 The generated tables are written by ``scripts/check_views.py`` from the final
 databases and hand-off views of those two runs, and each table names its run.
 
@@ -59,7 +59,7 @@ quad's own insertion delay, and the latest is a register of the top.
 .. begin generated lagan_xbar clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-10
+.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-13
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -70,49 +70,49 @@ quad's own insertion delay, and the latest is a register of the top.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
-     - 3.229
-     - 1.432
-     - 3.513
+     - 3.327
+     - 1.365
+     - 3.576
    * - ``clk``
      - typ_1p20V_25C
-     - 1.998
-     - 0.895
-     - 2.170
+     - 2.063
+     - 0.853
+     - 2.214
    * - ``clk``
      - fast_1p32V_m40C
-     - 1.330
-     - 0.600
-     - 1.440
+     - 1.376
+     - 0.574
+     - 1.475
    * - ``pclk``
      - slow_1p08V_125C
-     - 0.522
-     - 0.517
-     - 0.528
+     - 0.533
+     - 0.526
+     - 0.542
    * - ``pclk``
      - typ_1p20V_25C
-     - 0.332
-     - 0.328
-     - 0.335
+     - 0.336
+     - 0.330
+     - 0.343
    * - ``pclk``
      - fast_1p32V_m40C
-     - 0.227
-     - 0.224
-     - 0.229
+     - 0.228
+     - 0.223
+     - 0.234
    * - ``tck``
      - slow_1p08V_125C
-     - 3.039
-     - 2.130
-     - 3.768
+     - 3.023
+     - 1.968
+     - 3.917
    * - ``tck``
      - typ_1p20V_25C
-     - 1.895
-     - 1.333
-     - 2.342
+     - 1.885
+     - 1.233
+     - 2.422
    * - ``tck``
      - fast_1p32V_m40C
-     - 1.263
-     - 0.899
-     - 1.556
+     - 1.256
+     - 0.837
+     - 1.583
 
 .. end generated lagan_xbar clocks
 
@@ -230,7 +230,7 @@ The north edge has no pins.
 .. begin generated lagan_xbar outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``lagan_xbar``, top-route-10
+.. list-table:: Outline of ``lagan_xbar``, top-route-13
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -240,15 +240,15 @@ The north edge has no pins.
      - Power, typical corner (sign-off)
    * - 4,040.00 by 2,992.00
      - 1,348
-     - 0.807%
-     - 343.7 mW
+     - 0.788%
+     - 337.8 mW
 
 .. end generated lagan_xbar outline
 
 .. begin generated lagan_xbar pins
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-10
+.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-13
    :header-rows: 1
    :widths: 10 40 15 35
 
@@ -450,7 +450,7 @@ come from the north, outside the block.
 .. begin generated lagan_xbar keepout
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Keep-out of ``lagan_xbar``, top-route-10
+.. list-table:: Keep-out of ``lagan_xbar``, top-route-13
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -486,7 +486,7 @@ a supply fed at these taps.
 .. begin generated lagan_xbar taps
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Supply taps of ``lagan_xbar``, top-route-10
+.. list-table:: Supply taps of ``lagan_xbar``, top-route-13
    :header-rows: 1
    :widths: 12 12 16 14 46
 
@@ -522,9 +522,9 @@ The specification's static IR-drop limit is 2% per rail at 1.25 times
 full-load power, which is 1.6% at the workload's power. The block takes all of
 it from the taps inward: 1.0% for the top's ring and straps and 0.6% for the
 grid inside each quad. The drop of the chip grid up to the taps comes on top
-and is the chip's to budget. Sign-off measured 0.807% at the top and 0.076% in
-the quad (top-route-10 and route-14). In BIST, the quad's own run measured
-0.069% at 43.13 mW, and the top's 0.438% at 185.3 mW, which is an estimate, because the quads
+and is the chip's to budget. Sign-off measured 0.788% at the top and 0.044% in
+the quad (top-route-13 and route-17). In BIST, the quad's own run measured
+0.040% at 41.47 mW, and the top's 0.430% at 179.7 mW, which is an estimate, because the quads
 count there with a BIST power entered by hand from the quad's run.
 
 
@@ -575,7 +575,7 @@ the pin to the output with 20 fF outside.
 .. begin generated lagan_xbar inputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-10
+.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-13
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -585,83 +585,83 @@ the pin to the output with 20 fF outside.
      - Hold, fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -2.639
-     - 1.122
+     - -2.462
+     - 1.085
    * - ``rx_data`` (estimate)
      - ``clk``
-     - -1.784
-     - 1.146
+     - -1.879
+     - 1.151
    * - ``rx_dest`` (estimate)
      - ``clk``
-     - -1.445
-     - 1.060
+     - 0.429
+     - 1.131
    * - ``rx_last`` (estimate)
      - ``clk``
-     - -0.049
-     - 1.096
+     - -0.356
+     - 1.062
    * - ``rx_prio`` (estimate)
      - ``clk``
-     - -0.125
-     - 1.052
+     - -0.204
+     - 1.098
    * - ``rx_valid`` (estimate)
      - ``clk``
-     - 0.394
-     - 0.953
+     - 0.258
+     - 1.007
    * - ``scan_in`` (estimate)
      - ``clk``
-     - -1.740
-     - 1.084
+     - -1.863
+     - 1.103
    * - ``tx_ready`` (estimate)
      - ``clk``
-     - 0.259
-     - 1.101
+     - 0.415
+     - 1.125
    * - ``apb_paddr``
      - ``pclk``
-     - 0.650
-     - 0.035
+     - 0.417
+     - 0.041
    * - ``apb_penable``
      - ``pclk``
-     - 2.879
-     - -0.073
+     - 2.115
+     - -0.094
    * - ``apb_psel``
      - ``pclk``
-     - 2.812
-     - -0.064
+     - 2.161
+     - -0.094
    * - ``apb_pwdata``
      - ``pclk``
-     - 0.580
-     - -0.018
+     - 0.292
+     - 0.014
    * - ``apb_pwrite``
      - ``pclk``
-     - 0.357
-     - -0.062
+     - 0.252
+     - -0.029
    * - ``presetn``
      - ``pclk``
-     - -0.087
-     - 0.076
+     - -0.065
+     - 0.070
    * - ``scan_in`` (estimate)
      - ``tck``
-     - -1.614
-     - 0.743
+     - -1.662
+     - 0.760
    * - ``tap_tdi``
      - ``tck``
-     - 0.672
-     - 0.992
+     - -0.249
+     - 0.753
    * - ``tap_tms``
      - ``tck``
-     - -0.515
-     - 0.611
+     - -0.295
+     - 0.592
    * - ``trst_n``
      - ``tck``
-     - -1.431
-     - 0.676
+     - -1.495
+     - 0.699
 
 .. end generated lagan_xbar inputs
 
 .. begin generated lagan_xbar outputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-10
+.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-13
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -671,40 +671,40 @@ the pin to the output with 20 fF outside.
      - Earliest, fast corner (ns)
    * - ``rx_ready`` (estimate)
      - ``clk``
-     - 4.769
-     - 1.925
+     - 5.472
+     - 1.979
    * - ``scan_out`` (estimate)
      - ``clk``
-     - 6.532
-     - 1.688
+     - 6.085
+     - 1.795
    * - ``tx_data`` (estimate)
      - ``clk``
-     - 5.191
-     - 1.735
+     - 5.090
+     - 1.805
    * - ``tx_last`` (estimate)
      - ``clk``
-     - 5.053
-     - 1.899
+     - 5.111
+     - 1.923
    * - ``tx_valid`` (estimate)
      - ``clk``
-     - 5.051
-     - 1.929
+     - 5.231
+     - 1.963
    * - ``apb_prdata``
      - ``pclk``
-     - 1.303
-     - 0.480
+     - 1.397
+     - 0.501
    * - ``apb_pready``
      - ``pclk``
-     - 1.315
-     - 0.524
+     - 1.377
+     - 0.537
    * - ``apb_pslverr``
      - ``pclk``
-     - 1.285
-     - 0.512
+     - 1.338
+     - 0.526
    * - ``tap_tdo``
      - ``tck``, falling edge
-     - 3.643
-     - 1.427
+     - 3.440
+     - 1.371
 
 .. end generated lagan_xbar outputs
 
@@ -756,8 +756,8 @@ each endpoint, which often starts at another port, and it derates the data
 path and the capture clock apart, which a single setup or hold value cannot
 show. The common offset of the outputs is the clock port's driving cell, which
 the models leave out (up to 0.43 ns, at the quad's slow corner), and the
-derate and pessimism removal on the reference register. On route-14 and
-top-route-10 every check passed at both levels (quad 25, top 26), within the
+derate and pessimism removal on the reference register. On route-17 and
+top-route-13 every check passed at both levels (quad 25, top 26), within the
 same ``make signoff`` run that signed the layouts off.
 
 
@@ -810,7 +810,7 @@ Its outline and clock latency are below.
 .. begin generated xbar_quad outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``xbar_quad``, route-14
+.. list-table:: Outline of ``xbar_quad``, route-17
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -820,15 +820,15 @@ Its outline and clock latency are below.
      - Power, typical corner (sign-off)
    * - 1,583.00 by 1,445.00
      - 887
-     - 0.076%
-     - 78.3 mW
+     - 0.044%
+     - 76.9 mW
 
 .. end generated xbar_quad outline
 
 .. begin generated xbar_quad clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-14
+.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-17
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -839,19 +839,19 @@ Its outline and clock latency are below.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
-     - 1.826
-     - 0.958
-     - 2.114
+     - 2.017
+     - 1.230
+     - 2.262
    * - ``clk``
      - typ_1p20V_25C
-     - 1.179
-     - 0.630
-     - 1.379
+     - 1.293
+     - 0.799
+     - 1.461
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.813
-     - 0.441
-     - 0.969
+     - 0.884
+     - 0.552
+     - 1.015
 
 .. end generated xbar_quad clocks
 

@@ -450,6 +450,24 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 825,398
+   * - route-17 (clean checkout)
+     - quad
+     - clean clone of 9bf7be7, make signoff at eight threads: final database bit for bit route-17's (SHA-256 5990a78f...); run stopped in the top's stricter antenna stage (time-out)
+     - +0.146
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 825,398
+   * - top-route-13
+     - top
+     - on route-17, built to 11_antenna at six threads (through 10_size bit for bit the clean clone's at eight); 10_size left _16201_ at 2.53 ns against 2.507 ns; stage 12_slew (b2bf269) buffered it; closing make signoff of b2bf269: sign-off PASS, 29 passed (route-17 PASS, 28 passed); 337.8 mW, IR 0.788%; flat timing +0.222 and +0.026
+     - +0.386
+     - 0.000
+     - +0.026
+     - 0
+     - 0
+     - 407,834
 
 Records:
 
@@ -519,3 +537,7 @@ Records:
 - ``33_closing_make_signoff.rst``: ``make signoff`` from a clean checkout of the
   mended RTL (route-16, top-route-12), the fixes of its two stops, route-16's
   clock slew miss and the trial of its fix (route-17).
+- ``34_closing_make_signoff.rst``: the clean checkout of 9bf7be7 that rebuilt
+  route-17, the top's slew miss left by the size stage and the stage
+  ``12_slew`` that mends it, and the closing ``make signoff`` of b2bf269
+  (route-17, top-route-13): SIGNOFF PASS at both levels.

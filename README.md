@@ -7,44 +7,68 @@ packet to its output. The block is built as a quad partition `xbar_quad` (four p
 placed four times under the top level `lagan_xbar`, which holds the allocator, the crossbar, the APB
 register bridge, the TAP and the BIST controller.
 
-![Routed top level, top-route-12](runs/lagan_xbar_routed.png)
+![Routed top level, top-route-13](runs/lagan_xbar_routed.png)
 
 ## Status
 
 The RTL at this commit carries two mends made after release 1.2: the ingress admits a head right
 behind a dropped packet in time, and the APB bridge no longer refuses an access held across
-`presetn` (RTL freeze, below). Its closing run began as one `make signoff` from a clean checkout
-with an empty `build/` (route-16 and top-route-12, `runs/33_closing_make_signoff.rst`). It was
-stopped after the layouts for want of time, and only sign-off itself and the top's stricter antenna
-item ran on them. It does not pass sign-off:
+`presetn` (RTL freeze, below). Its layouts, route-17 (`xbar_quad`) and top-route-13 (`lagan_xbar`),
+pass sign-off at both levels in the closing `make signoff` of commit b2bf269
+(`runs/34_closing_make_signoff.rst`):
 
-    SIGNOFF FAIL xbar_quad (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL lagan_xbar (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-One clock pin of route-16 reads 152.98 ps of slew at the typical corner against 150 ps, and the
-top's levels check fails with it, since it needs the quad's own run to pass. The clock script's
-fix, a buffer of its own for every register on a trunk net, came after the run's commit (aea46df).
-On route-17, the quad alone rebuilt from its clock tree with that fix, the pin's slew is 49.66 ps
-and the quad passes sign-off. The top has not been rebuilt on it, so no layout of the mended RTL is
-signed off at both levels yet. A `make signoff` of this commit is the next step.
+That run is not a clean-checkout run. It ran `make signoff FLOW_THREADS=6 THREADS_xbar_quad=8
+SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=4` in a worktree whose `build/` already held route-17 and
+the top through its stricter antenna stage, so make built only the top's last stage, its final
+database and GDS, and then ran every item. A clean checkout of 9bf7be7 had rebuilt route-17 bit for
+bit (the same final database) and the top bit for bit through its size stage, at eight threads,
+before the top's stricter antenna stage stopped at its 3,600 s time-out with other runs beside it.
+The top's last stage, `12_slew` (commit b2bf269), buffers slew and capacitance violators that the
+ECO routes leave: the size stage had left `_16201_`, an `sg13g2_nand3_1` output of 472 um, at
+2.53 ns against 2.507 ns, and sign-off's electrical check failed on it in a trial top.
 
-| Figure | route-16 | route-17 (trial, quad alone) | top-route-12 |
+| Figure | route-17 | top-route-13 | Release 1.2 (route-14, top-route-10) |
 |---|---|---|---|
-| Sign-off | FAIL, 27 passed; clocks failed | PASS, 29 passed | FAIL, 28 passed; levels failed (the quad's run) |
-| Setup slack, slow corner (func, capture, bist) | +0.188 ns | +0.146 ns | +0.353 ns |
-| Hold slack, every corner | +0.031 ns | +0.058 ns | +0.022 ns |
-| Clock pin slew, typical corner (limit 150 ps) | 152.98 ps | 49.66 ps | 77.5 ps |
-| Power, typical corner | 76.7 mW | 76.9 mW | 337.5 mW |
-| Static IR drop (quad 0.6%, top 1.0%) | 0.045% | 0.044% | 0.788% |
-| Mutants caught, all and control (85% and 70%) | 86.7% and 80% | 86.7% and 80% | 93.3% and 85% |
-| Stricter antenna deck, every gate at 200 | no gate over 200 on the sized quad (the flow's `11_antenna` stage); the item did not run | one gate at 200.2 given a diode; not checked after | PASS, no gate over 200, route-16 inside (`make signoff-antenna-top`) |
+| Sign-off | PASS, 28 passed | PASS, 29 passed | PASS, 28 and 29 passed |
+| Setup slack, slow corner (func, capture, bist) | +0.146 ns | +0.386 ns | +0.225 ns, +0.362 ns |
+| Hold slack, every corner | +0.058 ns | +0.026 ns (output hold of `tap_tdo`, fast corner) | +0.080 ns, +0.027 ns |
+| Setup slack in shift mode (25 MHz) | +15.52 ns | +1.72 ns | +15.50 ns, +2.04 ns |
+| Clock pin slew, typical corner (limit 150 ps) | 49.7 ps | 97.1 ps | 65.3 ps, 93.0 ps |
+| Power, typical corner | 76.9 mW | 337.8 mW | 78.3 mW, 343.7 mW |
+| Static IR drop (quad 0.6%, top 1.0%) | 0.044% | 0.788% | 0.076%, 0.807% |
+| Cell area (sign-off) | 825,398 um2 | 407,834 um2 | 816,961 um2, 411,196 um2 |
+| Mutants caught, all and control (85% and 70%) | 86.7% and 80% | 93.3% and 85% | 90% and 80%, 93.3% and 85% |
+| Line and branch coverage (90%) | 100% and 100% | 99.6% and 99.5% | the same |
 
-Figures are sign-off's, each from the run named in its column. The project's own items of `make
-signoff` other than the top's stricter antenna deck did not run on these layouts (run record 33).
+Figures are sign-off's, from the closing run's `signoff run --record` of each level. The project's
+own items in the same run:
 
-Release 1.2 (route-14 and top-route-10), built from the RTL before the two mends, is the last
-layout that passes sign-off at both levels. Its closing run was one `make signoff` from a clean
-checkout, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's route
+- `signoff-handoff` and `signoff-views`: hand-off views of both levels from these layouts, with
+  their checksum manifest, matched against it and checked against the run's sign-off reports (quad
+  25 of 25, top 26 of 26); the top's chain-order file passed 22 of 22 checks.
+- Scan shift through every chain on the final netlists: quad 4 of 4, top 20 of 20.
+- BIST through the TAP on the netlists, fault-free and with a planted fault: both pass.
+- The four-state reset check: 9 of 9.
+- Floorplan checks: quad 13 of 13 (utilization 53.6%), top 20 of 20.
+- Hold-area checks: 1,321 hold buffers in the quad (1.16% of cell area), 278 in the top (0.49%).
+- Clock reports: quad 8 of 8 (each SRAM clocked 0.37 to 0.49 ns ahead of the register mean, target
+  0.2 to 0.8 ns); top 8 of 8 (each quad's registers +0.079 to +0.082 ns after the top's register
+  mean at the typical corner, at most 0.25 ns either way).
+- Allocator iterations: 10.95, 10.55 and 10.72 beats per cycle under uniform traffic at 1, 2 and 3.
+- BIST IR drop: quad 0.040% at 41.47 mW; top 0.430% at 179.7 mW, an estimate, since the quads count
+  there with their BIST power entered by hand. The top's item first stopped on the entry left from
+  route-14 (42.94 mW against the quad run's 41.47 mW); commit 6008d69 renewed it, and `make
+  signoff-bist-top` passed when run again in the same worktree.
+- Stricter antenna deck: quad PASS, no gate over 200 (22.8 minutes). The top's item had not
+  finished at this commit, and no release run had been made.
+- Flat timing of both levels in every mode at the slow and fast corners: 8 of 8, setup +0.222 ns
+  (func, slow corner, inside `u_quad0`), hold +0.026 ns (fast corner, `tap_tdo`).
+
+Release 1.2 (route-14 and top-route-10) was built from the RTL before the two mends. Its closing
+run was one `make signoff` from a clean checkout, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's route
 (`runs/30_closing_make_signoff.rst`):
 
     SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
@@ -122,37 +146,37 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 These misses and weaknesses stay on record:
 
-- No layout of the mended RTL passes sign-off at both levels. Route-16 fails one clock pin's slew
-  (152.98 ps against 150 ps at the typical corner), and top-route-12 fails its levels check with
-  it. The fix (aea46df) passes on route-17, the quad alone, and the top has not been rebuilt on it.
-  The project's own items of `make signoff` except the top's stricter antenna deck have not run on
-  the mended RTL's layouts (run record 33).
-
-- The stricter antenna deck passes on top-route-12, whose GDS holds route-16, with no gate over
-  200; the quad's own item did not run on route-16, whose own stage found no gate over 200. The
-  rest of this item is about release 1.2.
-- The stricter antenna deck fails at both levels on route-14 and top-route-10 (quad 2 gates at
-  200.2; top 6 gates up to 219.1). Sign-off's antenna check passes. The marks are gates whose diode or driver joins above the wire that
-  charges them, or that OpenROAD reads just under its limit (`runs/27_strict_antenna.rst`,
-  `runs/29_strict_antenna_top.rst`). The `11_antenna` stage, which runs the deck on the sized top
-  and routes a diode against each marked gate, cleared the top's six marks on top-route-9, and now
-  runs at both levels: on a copy of route-14 it cleared the quad's two marks, with the flow's setup
-  at +0.215 ns (`runs/31_strict_antenna_quad.rst`). It landed after the closing run's commit and
-  has not yet run inside a whole `make signoff`.
-  At the top, the worst (219.1, Metal3) is an input buffer of `u_quad2` beside its spine edge,
-  marked only with the top's wiring, which the top's stage leaves to the quad and which needs a fix
-  at the quad's inputs. Three are in the top's own cells (214.2, 200.3 and 200.0), whose nets have
-  not been traced, and two are the quad's own (200.2, Metal4), whose drivers join on Metal5.
-- The top's setup margin is +0.362 ns (top-route-10), from setup repair margins that cover its
-  routed wires (`runs/28_top_margin.rst`). Global routes estimate the top's long spine nets a
+- The closing run of route-17 and top-route-13 reused their stages from the runs before it, so no
+  single clean-checkout `make signoff` has built these layouts from end to end. The clean checkout
+  of 9bf7be7 that built the same databases stopped in the top's stricter antenna stage at its
+  3,600 s time-out (`ANTENNA_TIMEOUT`), which leaves the stage little room when other runs share
+  the machine: the same deck on the same database took 52.8 minutes in the trial.
+- The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
+  stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
+  there.
+- Stricter antenna deck: on route-17 and top-route-13, see Status. The rows in `signoff/pending`
+  are about release 1.2's layouts: the deck fails at both levels on route-14 and top-route-10 (quad
+  2 gates at 200.2; top 6 gates up to 219.1), while sign-off's antenna check passes. The marks are
+  gates whose diode or driver joins above the wire that charges them, or that OpenROAD reads just
+  under its limit (`runs/27_strict_antenna.rst`, `runs/29_strict_antenna_top.rst`,
+  `runs/31_strict_antenna_quad.rst`). The `11_antenna` stage, which runs the deck on each sized
+  level and routes a diode against each marked gate, came after release 1.2's closing run.
+- The top's setup margin is +0.386 ns on top-route-13 (+0.362 ns on top-route-10), from setup
+  repair margins that cover its routed wires (`runs/28_top_margin.rst`). Global routes estimate the top's long spine nets a
   quarter lighter than extraction gives them, and a few detour to twice their length. The top's
-  worst path runs from `al_output_busy[10]` to `al_output_source[120]`. Flat timing's worst setup
-  path, +0.225 ns, lies inside the quad. `runs/paths/` holds the worst setup and hold paths of each
-  level (`scripts/path_excerpts.py`).
-- The top's worst hold slack is +0.027 ns, a removal check from `rst_n` to the core reset
-  synchronizer at the fast corner.
-- Mutants: the closing run's draw leaves seven survivors in the quad and five at the top, the same
-  as release 1.1's less the three that the bench's new checks now catch. The testbench's README
+  worst path on top-route-13 runs from `al_output_busy[3]` to `al_output_source[22]`. Flat timing's
+  worst setup path, +0.222 ns, lies inside a quad.
+  `runs/paths/` holds the worst setup and hold paths of each level, route-17 and top-route-13
+  among them (`scripts/path_excerpts.py`).
+- The top's worst hold slack is +0.026 ns on top-route-13, the output hold of `tap_tdo` at the
+  fast corner (release 1.2: +0.027 ns, a removal check from `rst_n`).
+- Mutants: on route-17 and top-route-13 the draw leaves eight survivors in the quad and five at the
+  top, within sign-off's bars. Five of the quad's and all five of the top's are cases that the
+  testbench's README explains; the quad's `pair_q` bit behind `priority_at_least` stuck at 0,
+  `dest_active[0]` stuck at 1 in `create_eligible` and one `write_here` comparison stuck at 1 have
+  not been traced to an entry, and no better test was written for them (run record 34). In release
+  1.2's draw seven survived in the quad and five at the top, the same as release 1.1's less the
+  three that the bench's new checks now catch. The testbench's README
   says for each why no input at the ports tells it apart (`runs/26_mutant_survivors.rst`). Two of
   them, the collar's `check_valid_q` and the BIST controller's `bist_read`, are caught only by
   `make test-bist-fault`, whose faulty SRAM model sign-off does not use. The top's `top_four[15]` inverted can only
