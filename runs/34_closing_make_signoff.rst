@@ -185,6 +185,8 @@ The project's own items, as ``make signoff`` listed them:
    signoff: signoff-views PASS in 22 s
    signoff: signoff-antenna-quad PASS in 1368 s
    signoff: signoff-flat-timing PASS in 268 s
+   signoff: signoff-antenna-top PASS in 3499 s
+   signoff: 19 passed, 0 open, 1 failed in 6322 s
 
 - Hand-off views checked against the run's sign-off reports: quad 25 of 25,
   top 26 of 26; the top's chain order 22 of 22.
@@ -198,8 +200,9 @@ The project's own items, as ``make signoff`` listed them:
 - Allocator iterations: 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3.
 - Flat timing, every mode, slow and fast corners: 8 of 8; setup +0.222 ns
   (func, slow, inside ``u_quad0``), hold +0.026 ns (fast, ``tap_tdo``).
-- Stricter antenna deck: quad, no gate over 200 (22.8 minutes). The top's item had not
-  finished when this record was written.
+- Stricter antenna deck: quad, no gate over 200 (22.8 minutes). Top, no gate over
+  200 with route-17 inside: KLayout finished in 58.3 minutes, under the item's
+  3,600 s time-out, with the release runs beside it.
 - BIST IR drop: the quad's run gave 0.040% at 41.47 mW. The top's item
   stopped, since the quad's BIST power entered by hand (42.94 mW, from
   route-14) was more than 1% off the new run's. Commit 6008d69 renewed the
@@ -216,7 +219,19 @@ placement, and every chain kept its length, so ``SCAN_INFO`` stands.
 ``make flow-routed-pictures`` drew both routed levels of this run into
 ``xbar_quad_routed.png`` and ``lagan_xbar_routed.png``.
 
-No release run had been made when this record was written.
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on this run's layouts, each level
+in a clone of 667604e, whose ``runs/signoff.csv`` holds this run's figures,
+with ``build/flow`` linked to the run's layouts; the top's clone linked
+``build/signoff/xbar_quad`` to the run's quad sign-off. The quad ran at three
+jobs and the top at four, beside the top's stricter antenna item:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS lagan_xbar: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 What failed or went unchecked
 -----------------------------

@@ -62,10 +62,18 @@ own items in the same run:
   there with their BIST power entered by hand. The top's item first stopped on the entry left from
   route-14 (42.94 mW against the quad run's 41.47 mW); commit 6008d69 renewed it, and `make
   signoff-bist-top` passed when run again in the same worktree.
-- Stricter antenna deck: quad PASS, no gate over 200 (22.8 minutes). The top's item had not
-  finished at this commit, and no release run had been made.
+- Stricter antenna deck: quad PASS, no gate over 200 (22.8 minutes); top PASS, no gate over 200,
+  route-17 inside (58.3 minutes, under its 60-minute time-out).
 - Flat timing of both levels in every mode at the slow and fast corners: 8 of 8, setup +0.222 ns
   (func, slow corner, inside `u_quad0`), hold +0.026 ns (fast corner, `tap_tdo`).
+
+`make signoff` listed 19 items passed and 1 failed (`signoff-bist-top`, on the stale entry, before
+its rerun) in 6,322 s.
+
+`signoff run --release` on these layouts, each level in a clone of 667604e (whose
+`runs/signoff.csv` holds this run's figures, with `build/flow` linked to the run's layouts and the
+top's `build/signoff/xbar_quad` to the run's quad sign-off), gives `SIGNOFF PASS xbar_quad` (29
+passed) and `SIGNOFF PASS lagan_xbar` (30 passed).
 
 Release 1.2 (route-14 and top-route-10) was built from the RTL before the two mends. Its closing
 run was one `make signoff` from a clean checkout, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's route
@@ -154,7 +162,8 @@ These misses and weaknesses stay on record:
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
-- Stricter antenna deck: on route-17 and top-route-13, see Status. The rows in `signoff/pending`
+- Stricter antenna deck: it passes at both levels on route-17 and top-route-13 (Status), but the
+  top's item took 58.3 minutes against its 60-minute limit with a release run beside it. The rows in `signoff/pending`
   are about release 1.2's layouts: the deck fails at both levels on route-14 and top-route-10 (quad
   2 gates at 200.2; top 6 gates up to 219.1), while sign-off's antenna check passes. The marks are
   gates whose diode or driver joins above the wire that charges them, or that OpenROAD reads just
