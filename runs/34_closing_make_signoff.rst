@@ -243,3 +243,11 @@ What failed or went unchecked
   other runs beside it; the stage has little room on a loaded machine.
 - ``signoff-bist-top`` failed once in the run on a stale hand entry, before
   its rerun.
+- The top's stricter antenna item passed in 58.3 minutes against the same
+  3,600 s limit, with the release runs beside it.
+- Three of the quad's mutant survivors (17, 24 and 90) were not traced, and
+  got no better test.
+- The quad has no stage like ``12_slew``; a slew miss left by its size
+  stage's routes would be found only by sign-off.
+- Which change of the size stage's routes took ``_16201_`` over the limit
+  was not traced.

@@ -208,8 +208,9 @@ These misses and weaknesses stay on record:
   items side by side and never two top DRC runs at once. The top's stricter antenna deck takes
   about 5.8 GB at three threads and may run beside the top's DRC. The memory of the items running
   together has not been measured.
-- CI time: `make ci` runs its checks side by side. On a clean clone of 8246e49 it passed 11 of 11 in
-  1,066 s at 11 cores, beside the top's stricter antenna deck at four threads. On a clean clone of 87e6fa9 with an empty HOME
+- CI time: `make ci` runs its checks side by side. On a clean clone of 4def561 with an empty HOME
+  and the machine otherwise idle it passed 11 of 11 in 817 s. On a clean clone of 8246e49 it passed
+  11 of 11 in 1,066 s at 11 cores, beside the top's stricter antenna deck at four threads. On a clean clone of 87e6fa9 with an empty HOME
   and all 15 cores, it passed 10 of 10 in 635 s, while one other job used up to 4 threads. The
   top's function run (635 s at 7 cores, mutants included) was the longest; the quad's flow and
   early run took 601 s. With the checks one after another, a clean clone of 9c92a84 took 1,085 s
