@@ -90,11 +90,11 @@ Sign-off measured these setup slacks in shift mode:
      - Slack
      - Run
    * - ``xbar_quad``
-     - +15.50 ns
-     - Sign-off on route-14
+     - +15.52 ns
+     - Sign-off on route-17
    * - ``lagan_xbar``
-     - +2.04 ns
-     - Sign-off on top-route-10 (flat timing of both levels: +2.755 ns)
+     - +1.72 ns
+     - Sign-off on top-route-13 (flat timing of both levels: +2.703 ns)
 
 Capture
 ~~~~~~~
@@ -103,8 +103,9 @@ Capture uses ``test_mode`` = 1 and ``scan_en`` = 0. The capture constraints
 time each clock at its functional period (``clk`` 8 ns, ``pclk`` 20 ns,
 ``tck`` 50 ns), so ``clk`` may capture at speed. Sign-off's capture mode meets
 timing at every corner, with the same setup slack as function at the slow
-corner: +0.225 ns in the quad on route-14 and +0.362 ns in the top on
-top-route-10 (flat timing of both levels: +0.225 ns). Between two clocks the constraints bound each crossing by 8 ns
+corner: +0.146 ns in the quad on route-17 and +0.386 ns in the top on
+top-route-13 (flat timing of both levels: +0.222 ns, the same in capture as
+in function). Between two clocks the constraints bound each crossing by 8 ns
 and check no hold, as in function. A capture that pulses two clocks together
 is therefore not covered by timing sign-off, and the patterns must pulse one
 clock per capture or mask what is captured across clocks. With ``scan_en`` at
@@ -533,6 +534,17 @@ line per chain and closes with ``chain_order: N passed, N failed``.
      - 12 s
      - 22 passed. 1,603 flops and 3 latches on chains 16 to 19, order equal
        to the stitch order. Run in the closing run's ``signoff-handoff``.
+   * - ``xbar_quad`` final
+     - route-17
+     - 4 s
+     - 6 passed. 6,111 flops on 4 chains, 1,527 to 1,528 flops, no latch,
+       58 to 192 buffers a chain, order equal to the stitch order. Run in
+       the closing run's ``signoff-handoff``.
+   * - ``lagan_xbar`` final
+     - top-route-13
+     - 24 s
+     - 22 passed. 1,605 flops and 3 latches on chains 16 to 19, order equal
+       to the stitch order. Run in the closing run's ``signoff-handoff``.
 
 The quad's stitch report in route-7's build names the placed database of an
 earlier build (``build/s5``). The trace found route-7's final database
@@ -913,13 +925,27 @@ with an error on any failure.
      - ``make signoff-bist-netlist``
      - 336 s
      - Pass, 2 of 2 runs (fault-free and with a planted fault, 21 checks each)
+   * - route-17, top-route-13
+     - ``make signoff-scan-shift-quad``
+     - 118 s
+     - Pass, 4 of 4 chains
+   * - route-17, top-route-13
+     - ``make signoff-scan-shift-top``
+     - 684 s
+     - Pass, 20 of 20 chains
+   * - route-17, top-route-13
+     - ``make signoff-bist-netlist``
+     - 691 s
+     - Pass, 2 of 2 runs (fault-free and with a planted fault, 21 checks each)
 
 The first three rows come from the first ``make signoff`` run as a whole on
 route-7 and top-route-4, the next three from the clean-checkout ``make
 signoff`` of release 1.0, the next three from the clean-checkout ``make
-signoff`` of release 1.1 (``runs/25_closing_make_signoff.rst``), and the last
-three from that of release 1.2 (``runs/30_closing_make_signoff.rst``), where
-the items ran side by side.
+signoff`` of release 1.1 (``runs/25_closing_make_signoff.rst``), the next
+three from that of release 1.2 (``runs/30_closing_make_signoff.rst``), and the
+last three, on the delivered netlists, from the closing ``make signoff`` of
+commit b2bf269 (``runs/34_closing_make_signoff.rst``). In the last two runs the
+items ran side by side.
 
 
 Open points

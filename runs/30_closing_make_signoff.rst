@@ -1,5 +1,5 @@
 ``make signoff`` from a clean checkout (route-14, top-route-10): the closing run of release 1.2
-==============================================================================================
+===============================================================================================
 
 Command, in a fresh clone with an empty ``build/``, eight flow threads::
 
@@ -131,6 +131,111 @@ size that OpenROAD read just under its own limit on top-route-9, the kind that
 the top's new ``11_antenna`` stage repairs (``29_strict_antenna_top.rst``).
 That stage came after this run's commit, leaves gates inside a quad to the
 quad, and does not yet run on the quad.
+
+Targets against measured results
+--------------------------------
+
+The requirements' targets against this run's figures, from its ``signoff run
+--record`` of each level and from the project's items named in the last
+column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 30 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Setup slack at 125 MHz, slow corner, func, capture and bist
+     - 0 ns
+     - quad +0.225 ns, top +0.362 ns
+     - sign-off on route-14 and top-route-10
+   * - Hold slack, every corner
+     - 0 ns
+     - quad +0.080 ns, top +0.027 ns
+     - sign-off on route-14 and top-route-10
+   * - Setup slack in shift mode (25 MHz)
+     - 0 ns
+     - quad +15.50 ns, top +2.04 ns
+     - sign-off on route-14 and top-route-10
+   * - Flat timing of both levels, every mode, slow and fast corners
+     - 0 ns
+     - setup +0.225 ns (func, slow); hold +0.040 ns (fast)
+     - ``make signoff-flat-timing`` on route-14 and top-route-10
+   * - Sustained permutation, 69-beat packets, 16 ports at x4
+     - at least 16 beats per cycle
+     - 16.0
+     - sign-off bench on route-14 and top-route-10
+   * - Packet head to egress between ports of equal width
+     - at most 16 cycles
+     - 10
+     - sign-off bench on route-14 and top-route-10
+   * - Power, typical corner, sustained workload
+     - about 250 mW assumed
+     - 343.7 mW (each quad 78.3 mW)
+     - sign-off on top-route-10 and route-14
+   * - Static IR drop
+     - quad 0.6%, top 1.0%
+     - quad 0.076%, top 0.807%
+     - sign-off on route-14 and top-route-10
+   * - Static IR drop in BIST
+     - quad 0.6%, top 1.0%
+     - quad 0.069% at 43.13 mW; top 0.438% at 185.3 mW (estimate: the quads
+       count with the BIST power entered by hand)
+     - ``make signoff-bist-quad`` and ``make signoff-bist-top`` on route-14 and
+       top-route-10
+   * - Die area (outline of RTL freeze)
+     - quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2
+     - quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by
+       2,992 um)
+     - sign-off goals on route-14 and top-route-10
+   * - Quad utilization
+     - 53%
+     - 53.5% (sign-off)
+     - route-14
+   * - DRC, LVS, antenna, routing
+     - clean
+     - clean at both levels, the top's antenna check with the quad's gate areas
+     - sign-off on route-14 and top-route-10
+   * - Stricter antenna deck, every gate
+     - ratio 200
+     - fails: quad 2 gates (worst 200.2); top 6 gates (worst 219.1)
+     - ``make signoff-antenna-quad``, ``-top`` on route-14 and top-route-10
+   * - Clock pin slew, typical corner
+     - 150 ps
+     - quad 65.3 ps, top 93.0 ps at most
+     - sign-off on route-14 and top-route-10
+   * - Slew, capacitance, fanout
+     - Liberty's
+     - no miss at either level
+     - sign-off on route-14 and top-route-10
+   * - Port buffers
+     - at every port
+     - both levels, the quads' 16 scan outputs included
+     - sign-off on route-14 and top-route-10
+   * - Scan shift through every chain
+     - all pass
+     - quad 4 of 4; top 20 of 20
+     - ``make signoff-scan-shift-quad``, ``-top`` on route-14 and top-route-10
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - quad 90% and 80%, top 93.3% and 85%
+     - sign-off on route-14 and top-route-10
+   * - Line and branch coverage
+     - 90%
+     - quad 100%, top 99.6% and 99.5%
+     - sign-off coverage
+   * - Cells, buffers and ties aside
+     - 1.5 times the locked plan: quad at most 42,000 (28,000 planned), top at
+       most 51,000 (34,000 planned)
+     - quad 37,005, top 25,995
+     - sign-off size check on route-14 and top-route-10
+   * - Uniform random traffic at full load
+     - (reported)
+     - 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator
+       iterations
+     - ``make signoff-alloc-iters`` in the same run
 
 Release runs
 ------------

@@ -11,119 +11,76 @@ register bridge, the TAP and the BIST controller.
 
 ## Status
 
-The RTL at this commit carries two mends made after release 1.2: the ingress admits a head right
-behind a dropped packet in time, and the APB bridge no longer refuses an access held across
-`presetn` (RTL freeze, below). Its layouts, route-17 (`xbar_quad`) and top-route-13 (`lagan_xbar`),
-pass sign-off at both levels in the closing `make signoff` of commit b2bf269
-(`runs/34_closing_make_signoff.rst`):
+The delivered layouts are route-17 (`xbar_quad`) and top-route-13 (`lagan_xbar`), built from the
+RTL at this commit (RTL freeze, below). Both pass sign-off in the closing `make signoff` of commit
+b2bf269 (`runs/34_closing_make_signoff.rst`):
 
     SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-That run is not a clean-checkout run. It ran `make signoff FLOW_THREADS=6 THREADS_xbar_quad=8
-SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=4` in a worktree whose `build/` already held route-17 and
-the top through its stricter antenna stage, so make built only the top's last stage, its final
-database and GDS, and then ran every item. A clean checkout of 9bf7be7 had rebuilt route-17 bit for
-bit (the same final database) and the top bit for bit through its size stage, at eight threads,
-before the top's stricter antenna stage stopped at its 3,600 s time-out with other runs beside it.
-The top's last stage, `12_slew` (commit b2bf269), buffers slew and capacitance violators that the
-ECO routes leave: the size stage had left `_16201_`, an `sg13g2_nand3_1` output of 472 um, at
-2.53 ns against 2.507 ns, and sign-off's electrical check failed on it in a trial top.
+Lock is not applicable in a clone without the locked copy of the limits, as in CI, and record
+because the run wrote its figures to `runs/signoff.csv` (`SIGNOFF_FLAGS=--record`). `signoff lock`
+in a checkout that has the locked copy gives `LOCK PASS`. `signoff run --release` on the same
+layouts, each level in a clone of 667604e (whose `runs/signoff.csv` holds the run's figures, with
+`build/flow` linked to the run's layouts and the top's `build/signoff/xbar_quad` to the run's quad
+sign-off), gives `SIGNOFF PASS xbar_quad` (29 passed) and `SIGNOFF PASS lagan_xbar` (30 passed).
 
-| Figure | route-17 | top-route-13 | Release 1.2 (route-14, top-route-10) |
+The closing run is not a clean-checkout run. It ran `make signoff FLOW_THREADS=6
+THREADS_xbar_quad=8 SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=4` in a worktree whose `build/` already
+held route-17 and the top through its stricter antenna stage, so make built only the top's last
+stage (`12_slew`, which buffers the slew and capacitance violators that the ECO routes leave), its
+final database and GDS, and then ran every item. A clean checkout of 9bf7be7 had rebuilt route-17
+bit for bit (the same final database) and the top bit for bit through its size stage, at eight
+threads, before the top's stricter antenna stage stopped at its 3,600 s time-out with other runs
+beside it.
+
+The table gives each target against the delivered layouts. Every figure comes from the closing run:
+sign-off's from its `signoff run --record` of each level, the others from the project's item named
+in the Run column.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | PASS, 28 passed | PASS, 29 passed | PASS, 28 and 29 passed |
-| Setup slack, slow corner (func, capture, bist) | +0.146 ns | +0.386 ns | +0.225 ns, +0.362 ns |
-| Hold slack, every corner | +0.058 ns | +0.026 ns (output hold of `tap_tdo`, fast corner) | +0.080 ns, +0.027 ns |
-| Setup slack in shift mode (25 MHz) | +15.52 ns | +1.72 ns | +15.50 ns, +2.04 ns |
-| Clock pin slew, typical corner (limit 150 ps) | 49.7 ps | 97.1 ps | 65.3 ps, 93.0 ps |
-| Power, typical corner | 76.9 mW | 337.8 mW | 78.3 mW, 343.7 mW |
-| Static IR drop (quad 0.6%, top 1.0%) | 0.044% | 0.788% | 0.076%, 0.807% |
-| Cell area (sign-off) | 825,398 um2 | 407,834 um2 | 816,961 um2, 411,196 um2 |
-| Mutants caught, all and control (85% and 70%) | 86.7% and 80% | 93.3% and 85% | 90% and 80%, 93.3% and 85% |
-| Line and branch coverage (90%) | 100% and 100% | 99.6% and 99.5% | the same |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad +0.146 ns, top +0.386 ns | sign-off on route-17 and top-route-13 |
+| Hold slack, every corner | 0 ns | quad +0.058 ns, top +0.026 ns (output hold of `tap_tdo`, fast corner) | sign-off on route-17 and top-route-13 |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.52 ns, top +1.72 ns | sign-off on route-17 and top-route-13 |
+| Flat timing of both levels, every mode, slow and fast corners | 0 ns | 8 of 8; setup +0.222 ns (func, slow, inside `u_quad0`), +2.703 ns in shift; hold +0.026 ns (fast, `tap_tdo`) | `make signoff-flat-timing` on route-17 and top-route-13 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 at both levels | sign-off's bench on the RTL in the closing run; its runs also pass on both final netlists (gate simulation) |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 at both levels | sign-off's bench on the RTL in the closing run |
+| Power, typical corner, sustained workload | about 250 mW assumed | 337.8 mW (each quad 76.9 mW) | sign-off on top-route-13 and route-17 |
+| Static IR drop | quad 0.6%, top 1.0% | quad 0.044%, top 0.788% | sign-off on route-17 and top-route-13 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.040% at 41.47 mW; top 0.430% at 179.7 mW (estimate: the quads count with the BIST power entered by hand) | `make signoff-bist-quad` and `make signoff-bist-top` on route-17 and top-route-13 |
+| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-17 and top-route-13 |
+| Quad utilization | 53% | 53.9% (sign-off, cells and SRAMs over the core); 53.6% (floorplan check) | sign-off and `make signoff-floorplan-quad` on route-17 |
+| Cell area | (reported) | quad 825,398 um2, top 407,834 um2 | sign-off on route-17 and top-route-13 |
+| DRC, LVS, antenna, routing | clean | clean at both levels, the top's antenna check with the quad's gate areas | sign-off on route-17 and top-route-13 |
+| Stricter antenna deck, every gate | ratio 200 | no gate over 200 at either level; quad in 22.8 minutes, top in 58.3 minutes (time-out 60 minutes) | `make signoff-antenna-quad`, `-top` on route-17 and top-route-13 |
+| Clock pin slew, typical corner | 150 ps | quad 49.7 ps, top 97.1 ps at most | sign-off on route-17 and top-route-13 |
+| Slew, capacitance, fanout | Liberty's | no miss at either level | sign-off on route-17 and top-route-13 |
+| Port buffers | at every port | no port meets logic without a buffer, at either level | sign-off on route-17 and top-route-13 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-17 and top-route-13 |
+| Mutants caught, all and control | 85% and 70% | quad 86.7% and 80%, top 93.3% and 85% | sign-off's mutants on the RTL in the closing run |
+| Line and branch coverage | 90% | quad 100% and 100%, top 99.6% and 99.5% | sign-off's coverage on the RTL in the closing run |
+| Cells, buffers and ties aside | 1.5 times the locked plan: quad at most 42,000 (28,000 planned), top at most 51,000 (34,000 planned) | quad 37,315, top 25,818 | sign-off size check on route-17 and top-route-13 |
+| Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `make signoff-alloc-iters` |
 
-Figures are sign-off's, from the closing run's `signoff run --record` of each level. The project's
-own items in the same run:
+The project's other items in the same run:
 
 - `signoff-handoff` and `signoff-views`: hand-off views of both levels from these layouts, with
   their checksum manifest, matched against it and checked against the run's sign-off reports (quad
-  25 of 25, top 26 of 26); the top's chain-order file passed 22 of 22 checks.
-- Scan shift through every chain on the final netlists: quad 4 of 4, top 20 of 20.
+  25 of 25, top 26 of 26); the chain-order files passed 6 of 6 (quad) and 22 of 22 (top) checks.
 - BIST through the TAP on the netlists, fault-free and with a planted fault: both pass.
 - The four-state reset check: 9 of 9.
-- Floorplan checks: quad 13 of 13 (utilization 53.6%), top 20 of 20.
+- Floorplan checks: quad 13 of 13, top 20 of 20.
 - Hold-area checks: 1,321 hold buffers in the quad (1.16% of cell area), 278 in the top (0.49%).
 - Clock reports: quad 8 of 8 (each SRAM clocked 0.37 to 0.49 ns ahead of the register mean, target
   0.2 to 0.8 ns); top 8 of 8 (each quad's registers +0.079 to +0.082 ns after the top's register
   mean at the typical corner, at most 0.25 ns either way).
-- Allocator iterations: 10.95, 10.55 and 10.72 beats per cycle under uniform traffic at 1, 2 and 3.
-- BIST IR drop: quad 0.040% at 41.47 mW; top 0.430% at 179.7 mW, an estimate, since the quads count
-  there with their BIST power entered by hand. The top's item first stopped on the entry left from
-  route-14 (42.94 mW against the quad run's 41.47 mW); commit 6008d69 renewed it, and `make
-  signoff-bist-top` passed when run again in the same worktree.
-- Stricter antenna deck: quad PASS, no gate over 200 (22.8 minutes); top PASS, no gate over 200,
-  route-17 inside (58.3 minutes, under its 60-minute time-out).
-- Flat timing of both levels in every mode at the slow and fast corners: 8 of 8, setup +0.222 ns
-  (func, slow corner, inside `u_quad0`), hold +0.026 ns (fast corner, `tap_tdo`).
 
-`make signoff` listed 19 items passed and 1 failed (`signoff-bist-top`, on the stale entry, before
-its rerun) in 6,322 s.
-
-`signoff run --release` on these layouts, each level in a clone of 667604e (whose
-`runs/signoff.csv` holds this run's figures, with `build/flow` linked to the run's layouts and the
-top's `build/signoff/xbar_quad` to the run's quad sign-off), gives `SIGNOFF PASS xbar_quad` (29
-passed) and `SIGNOFF PASS lagan_xbar` (30 passed).
-
-Release 1.2 (route-14 and top-route-10) was built from the RTL before the two mends. Its closing
-run was one `make signoff` from a clean checkout, begun on commit 03b0b33 and moved to 1f3ed19 before the quad's route
-(`runs/30_closing_make_signoff.rst`):
-
-    SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
-
-Lock is not applicable in a clone without the locked copy, as in CI, and record because the run
-wrote its figures to `runs/signoff.csv`. `signoff/pending` holds two of the project's own rows, one
-for each level's stricter antenna item, and none of sign-off's checks. Lock, which compares the
-specification's limits, passed 2 of 2 at both levels in a checkout where the locked copy is present.
-
-Of the project's own 18 sign-off checks in release 1.2's run, 16 passed. The stricter antenna
-deck failed at both levels: two quad gates at 200.2, and at the top six gates, the worst at 219.1.
-The table below gives release 1.2's figures.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad +0.225 ns, top +0.362 ns | sign-off on route-14 and top-route-10 |
-| Hold slack, every corner | 0 ns | quad +0.080 ns, top +0.027 ns | sign-off on route-14 and top-route-10 |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.50 ns, top +2.04 ns | sign-off on route-14 and top-route-10 |
-| Flat timing of both levels, every mode, slow and fast corners | 0 ns | setup +0.225 ns (func, slow); hold +0.040 ns (fast) | `make signoff-flat-timing` on route-14 and top-route-10 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 | sign-off bench on route-14 and top-route-10 |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 | sign-off bench on route-14 and top-route-10 |
-| Power, typical corner, sustained workload | about 250 mW assumed | 343.7 mW (each quad 78.3 mW) | sign-off on top-route-10 and route-14 |
-| Static IR drop | quad 0.6%, top 1.0% | quad 0.076%, top 0.807% | sign-off on route-14 and top-route-10 |
-| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.069% at 43.13 mW; top 0.438% at 185.3 mW (estimate: the quads count with the BIST power entered by hand) | `make signoff-bist-quad` and `make signoff-bist-top` on route-14 and top-route-10 |
-| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-14 and top-route-10 |
-| Quad utilization | 53% | 53.5% (sign-off) | route-14 |
-| DRC, LVS, antenna, routing | clean | clean at both levels, the top's antenna check with the quad's gate areas | sign-off on route-14 and top-route-10 |
-| Stricter antenna deck, every gate | ratio 200 | fails: quad 2 gates (worst 200.2); top 6 gates (worst 219.1) | `make signoff-antenna-quad`, `-top` on route-14 and top-route-10 |
-| Clock pin slew, typical corner | 150 ps | quad 65.3 ps, top 93.0 ps at most | sign-off on route-14 and top-route-10 |
-| Slew, capacitance, fanout | Liberty's | no miss at either level | sign-off on route-14 and top-route-10 |
-| Port buffers | at every port | both levels, the quads' 16 scan outputs included | sign-off on route-14 and top-route-10 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-14 and top-route-10 |
-| Mutants caught, all and control | 85% and 70% | quad 90% and 80%, top 93.3% and 85% | sign-off on route-14 and top-route-10 |
-| Line and branch coverage | 90% | quad 100%, top 99.6% and 99.5% | sign-off coverage |
-| Cells, buffers and ties aside | 1.5 times the locked plan: quad at most 42,000 (28,000 planned), top at most 51,000 (34,000 planned) | quad 37,005, top 25,995 | sign-off size check on route-14 and top-route-10 |
-| Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `make signoff-alloc-iters` in the same run |
-
-The project's own checks in the same run: flat timing in every mode, the hand-off views checked
-against the run's sign-off reports (quad 25 of 25, top 26 of 26) with their checksum manifest,
-scan shift at both levels, BIST through the TAP on the netlists fault-free and with a planted
-fault, the four-state reset check, the floorplan checks (quad 53.2%), the hold-area checks (quad
-0.96%, top 0.37% of cell area), both clock reports (each quad's registers 0.072 to 0.078 ns after
-the top's mean at the typical corner), the allocator iterations, BIST IR drop at both levels, and
-the stricter antenna deck at both levels.
-
-Figures from the flow's own extraction are marked as such; the others are sign-off's.
+`make signoff` listed 19 items passed and 1 failed in 6,322 s. The failed item was
+`signoff-bist-top`, which stops while the quads' BIST power entered by hand is more than 1% off the
+quad's own BIST run: the entry was route-14's 42.94 mW against route-17's 41.47 mW. Commit 6008d69
+renewed it, and `make signoff-bist-top` passed when run again in the same worktree; the BIST row
+above is from that rerun.
 
 ## RTL freeze
 
@@ -162,15 +119,14 @@ These misses and weaknesses stay on record:
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
-- Stricter antenna deck: it passes at both levels on route-17 and top-route-13 (Status), but the
-  top's item took 58.3 minutes against its 60-minute limit with a release run beside it. The rows in `signoff/pending`
-  are about release 1.2's layouts: the deck fails at both levels on route-14 and top-route-10 (quad
-  2 gates at 200.2; top 6 gates up to 219.1), while sign-off's antenna check passes. The marks are
-  gates whose diode or driver joins above the wire that charges them, or that OpenROAD reads just
-  under its limit (`runs/27_strict_antenna.rst`, `runs/29_strict_antenna_top.rst`,
-  `runs/31_strict_antenna_quad.rst`). The `11_antenna` stage, which runs the deck on each sized
+- Stricter antenna deck: it passes at both levels on route-17 and top-route-13, but the top's item
+  took 58.3 minutes against its 60-minute limit with a release run beside it. The two rows in
+  `signoff/pending` still describe release 1.2's failures (Release 1.2, below). The marks there
+  were gates whose diode or driver joins above the wire that charges them, or that OpenROAD reads
+  just under its limit (`runs/27_strict_antenna.rst`, `runs/29_strict_antenna_top.rst`,
+  `runs/31_strict_antenna_quad.rst`); the `11_antenna` stage, which runs the deck on each sized
   level and routes a diode against each marked gate, came after release 1.2's closing run.
-- The top's setup margin is +0.386 ns on top-route-13 (+0.362 ns on top-route-10), from setup
+- The top's setup margin is +0.386 ns on top-route-13, from setup
   repair margins that cover its routed wires (`runs/28_top_margin.rst`). Global routes estimate the top's long spine nets a
   quarter lighter than extraction gives them, and a few detour to twice their length. The top's
   worst path on top-route-13 runs from `al_output_busy[3]` to `al_output_source[22]`. Flat timing's
@@ -178,7 +134,7 @@ These misses and weaknesses stay on record:
   `runs/paths/` holds the worst setup and hold paths of each level, route-17 and top-route-13
   among them (`scripts/path_excerpts.py`).
 - The top's worst hold slack is +0.026 ns on top-route-13, the output hold of `tap_tdo` at the
-  fast corner (release 1.2: +0.027 ns, a removal check from `rst_n`).
+  fast corner.
 - Mutants: on route-17 and top-route-13 the draw leaves eight survivors in the quad and five at the
   top, within sign-off's bars. Five of the quad's and all five of the top's are cases that the
   testbench's README explains; the quad's `pair_q` bit behind `priority_at_least` stuck at 0,
@@ -195,8 +151,8 @@ These misses and weaknesses stay on record:
   its port budgets can sit up to 0.085 ns from sign-off's (route-10). The routed-ECO pass keeps
   0.2 ns of margin for it.
 - Hand-off views: `make signoff` builds them from the layouts that it signs off, with a checksum
-  manifest beside the final DEFs, and `scripts/check_views.py` passed quad 25 of 25 and top 26 of
-  26 against the same run's sign-off reports. The check compares only each clock's rising tree
+  manifest beside the final DEFs, and `scripts/check_views.py` checks them against the same run's
+  sign-off reports (Status). The check compares only each clock's rising tree
   path, and the views' output arcs hold the SDC's 20 fF, which a user's tool adds again.
 - The quads' BIST power in the top's BIST IR run is entered by hand from the quad's BIST run, so the
   top's BIST IR drop is an estimate, and the entry must be renewed after every quad layout
@@ -218,18 +174,23 @@ These misses and weaknesses stay on record:
 
 ## Release 1.2
 
-Release 1.2 is the layout of the closing run above (route-14 and top-route-10), which gives
-`SIGNOFF PASS` at both levels. `signoff run --release` on its layouts, each level in a clone of the
-commit whose `runs/signoff.csv` holds that level's figures from the run, gives
-`SIGNOFF PASS xbar_quad` (29 passed, clone of 6884a6b) and `SIGNOFF PASS lagan_xbar` (30 passed,
-clone of 07f9545).
+Release 1.2 is route-14 and top-route-10, built from the RTL before the two mends of RTL freeze.
+Its closing run was one `make signoff` from a clean checkout, begun on commit 03b0b33 and moved to
+1f3ed19 before the quad's route, which gives `SIGNOFF PASS` at both levels (28 and 29 passed); its
+figures against the targets are in its run record (`runs/30_closing_make_signoff.rst`).
+`signoff run --release` on its layouts, each level in a clone of the commit whose
+`runs/signoff.csv` holds that level's figures from the run, gives `SIGNOFF PASS xbar_quad` (29
+passed, clone of 6884a6b) and `SIGNOFF PASS lagan_xbar` (30 passed, clone of 07f9545). Of the
+project's own 18 sign-off checks in that run, 16 passed: the stricter antenna deck failed at both
+levels, two quad gates at 200.2 and, at the top, six gates up to 219.1. `signoff/pending` holds
+one row for each of those two items, and none of sign-off's checks.
 
 Against release 1.1 the top's setup slack rose from +0.074 to +0.362 ns and flat timing's from
 +0.074 to +0.225 ns, the quad's LEF carries each pin's antenna figures, so that the top's repair
 and sign-off see the quad's gates, `make signoff` writes and checks the hand-off views from the
 layouts that it signs off, and the bench catches three more of the top's mutants. The stricter
-antenna deck, now an item of `make signoff`, fails at both levels (open items), so release 1.2
-does not meet its own bar of every project check passing.
+antenna deck, then a new item of `make signoff`, failed at both levels, so release 1.2 does not
+meet its own bar of every project check passing.
 
 What is delivered: both levels' GDS, netlists and hand-off views (LEF with antenna figures,
 Liberty at three corners, SPEF at three corners, an SDC for each mode, chain-order files and a
