@@ -245,8 +245,12 @@ What failed or went unchecked
   its rerun.
 - The top's stricter antenna item passed in 58.3 minutes against the same
   3,600 s limit, with the release runs beside it.
-- Three of the quad's mutant survivors (17, 24 and 90) were not traced, and
-  got no better test.
+- Three of the quad's mutant survivors (17, 24 and 90) were not traced in
+  the run, and got no better test. Read afterwards from this run's mutated
+  netlist, 17 is the age-order bit of entries 2 and 13 written when entry 13
+  is created and 90 is ``write_here[13]`` set by every write, both cases of
+  entries 12 to 15 that the testbench's README already gave; 24 is new there,
+  a create at the cycle in which output 0's deactivation reaches the quad.
 - The quad has no stage like ``12_slew``; a slew miss left by its size
   stage's routes would be found only by sign-off.
 - Which change of the size stage's routes took ``_16201_`` over the limit

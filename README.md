@@ -136,17 +136,15 @@ These misses and weaknesses stay on record:
 - The top's worst hold slack is +0.026 ns on top-route-13, the output hold of `tap_tdo` at the
   fast corner.
 - Mutants: on route-17 and top-route-13 the draw leaves eight survivors in the quad and five at the
-  top, within sign-off's bars. Five of the quad's and all five of the top's are cases that the
-  testbench's README explains; the quad's `pair_q` bit behind `priority_at_least` stuck at 0,
-  `dest_active[0]` stuck at 1 in `create_eligible` and one `write_here` comparison stuck at 1 have
-  not been traced to an entry, and no better test was written for them (run record 34). In release
-  1.2's draw seven survived in the quad and five at the top, the same as release 1.1's less the
-  three that the bench's new checks now catch. The testbench's README
-  says for each why no input at the ports tells it apart (`runs/26_mutant_survivors.rst`). Two of
-  them, the collar's `check_valid_q` and the BIST controller's `bist_read`, are caught only by
-  `make test-bist-fault`, whose faulty SRAM model sign-off does not use. The top's `top_four[15]` inverted can only
-  be told apart through `scan_en`, and no proof decided the limit of twelve stored packets that
-  keeps descriptor entries 12 to 15 unused.
+  top, within sign-off's bars, and no better test was written for any of them. The testbench's
+  README says for each why no run tells it apart from the design (`runs/26_mutant_survivors.rst`
+  for the earlier draws). Six of the quad's rest on descriptor entries 12 to 15 never being used,
+  which no proof decided: sign-off's own proof did not finish on them. The quad's `dest_active[0]`
+  stuck at 1 in `create_eligible` differs from the design only in the cycle in which an output's
+  deactivation reaches the quads, which the specification leaves open; this was reasoned, not
+  simulated. Two of the survivors, the collar's `check_valid_q` and the BIST controller's
+  `bist_read`, are caught only by `make test-bist-fault`, whose faulty SRAM model sign-off does not
+  use. The top's `top_four[15]` inverted can only be told apart through `scan_en` or a start state.
 - The flow's at_mean_arrival picks its reference register before the extracted wires are read, so
   its port budgets can sit up to 0.085 ns from sign-off's (route-10). The routed-ECO pass keeps
   0.2 ns of margin for it.
