@@ -53,7 +53,7 @@ in the Run column.
 | Quad utilization | 53% | 53.9% (sign-off, cells and SRAMs over the core); 53.6% (floorplan check) | sign-off and `make signoff-floorplan-quad` on route-17 |
 | Cell area | (reported) | quad 825,398 um2, top 407,834 um2 | sign-off on route-17 and top-route-13 |
 | DRC, LVS, antenna, routing | clean | clean at both levels, the top's antenna check with the quad's gate areas | sign-off on route-17 and top-route-13 |
-| Stricter antenna deck, every gate | ratio 200 | no gate over 200 at either level; quad in 22.8 minutes, top in 58.3 minutes (time-out 60 minutes) | `make signoff-antenna-quad`, `-top` on route-17 and top-route-13 |
+| Stricter antenna deck, every gate | ratio 200 | no gate over 200 at either level; quad in 22.8 minutes, top in 58.3 minutes (time-out then 60 minutes) | `make signoff-antenna-quad`, `-top` on route-17 and top-route-13 |
 | Clock pin slew, typical corner | 150 ps | quad 49.7 ps, top 97.1 ps at most | sign-off on route-17 and top-route-13 |
 | Slew, capacitance, fanout | Liberty's | no miss at either level | sign-off on route-17 and top-route-13 |
 | Port buffers | at every port | no port meets logic without a buffer, at either level | sign-off on route-17 and top-route-13 |
@@ -114,18 +114,19 @@ These misses and weaknesses stay on record:
 - The closing run of route-17 and top-route-13 reused their stages from the runs before it, so no
   single clean-checkout `make signoff` has built these layouts from end to end. The clean checkout
   of 9bf7be7 that built the same databases stopped in the top's stricter antenna stage at its
-  3,600 s time-out (`ANTENNA_TIMEOUT`), which leaves the stage little room when other runs share
-  the machine: the same deck on the same database took 52.8 minutes in the trial.
+  3,600 s time-out, with other runs on the machine; the same deck on the same database took 52.8
+  minutes in a trial, and the top's sign-off item took 58.3 minutes. `ANTENNA_TIMEOUT`, the guard
+  of the flow stage and of both items, is now 7,200 s, which no run has yet used.
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
-- Stricter antenna deck: it passes at both levels on route-17 and top-route-13, but the top's item
-  took 58.3 minutes against its 60-minute limit with a release run beside it. The two rows in
-  `signoff/pending` still describe release 1.2's failures (Release 1.2, below). The marks there
-  were gates whose diode or driver joins above the wire that charges them, or that OpenROAD reads
-  just under its limit (`runs/27_strict_antenna.rst`, `runs/29_strict_antenna_top.rst`,
-  `runs/31_strict_antenna_quad.rst`); the `11_antenna` stage, which runs the deck on each sized
-  level and routes a diode against each marked gate, came after release 1.2's closing run.
+- Stricter antenna deck: the two rows in `signoff/pending` still describe release 1.2's failures
+  (Release 1.2, below), although the deck passes at both levels on route-17 and top-route-13. The
+  marks there were gates whose diode or driver joins above the wire that charges them, or that
+  OpenROAD reads just under its limit (`runs/27_strict_antenna.rst`,
+  `runs/29_strict_antenna_top.rst`, `runs/31_strict_antenna_quad.rst`); the `11_antenna` stage,
+  which runs the deck on each sized level and routes a diode against each marked gate, came after
+  release 1.2's closing run.
 - The top's setup margin is +0.386 ns on top-route-13, from setup
   repair margins that cover its routed wires (`runs/28_top_margin.rst`). Global routes estimate the top's long spine nets a
   quarter lighter than extraction gives them, and a few detour to twice their length. The top's
