@@ -111,12 +111,12 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 These misses and weaknesses stay on record:
 
-- The closing run of route-17 and top-route-13 reused their stages from the runs before it, so no
-  single clean-checkout `make signoff` has built these layouts from end to end. The clean checkout
-  of 9bf7be7 that built the same databases stopped in the top's stricter antenna stage at its
-  3,600 s time-out, with other runs on the machine; the same deck on the same database took 52.8
-  minutes in a trial, and the top's sign-off item took 58.3 minutes. `ANTENNA_TIMEOUT`, the guard
-  of the flow stage and of both items, is now 7,200 s, which no run has yet used.
+- The closing run of route-17 and top-route-13 reused its stages from the runs before it. A
+  `make signoff` from a clean checkout of a3cb353, at the same thread counts, then rebuilt both
+  layouts: their final databases and DEFs have the closing run's SHA-256, and their GDS files are
+  equal record by record apart from header dates (`runs/35_clean_checkout_make_signoff.rst`). Its
+  top's stricter antenna stage took 54.4 minutes. `ANTENNA_TIMEOUT`, the guard of that flow stage
+  and of both items, is now 7,200 s; the runs so far had 3,600 s.
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
