@@ -58,4 +58,27 @@ Sign-off items
 --------------
 
 The sign-off items started at 09:52, after both final databases and GDS
-files. At this record's commit they were still running.
+files, and ran side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   signoff: signoff-antenna-quad       PASS in 1322 s (from +1905 s)
+   signoff: signoff-antenna-top        PASS in 3152 s (from +2534 s)
+   signoff: 20 passed, 0 open, 0 failed in 5686 s
+
+Every item passed, ``signoff-bist-top`` included, since the hand entry of the
+quads' BIST power (41.47 mW) now matches the quad's BIST run. The
+``runs/signoff.csv`` that ``--record`` wrote is byte for byte the committed
+one. The figures are the closing run's: setup +0.146 and +0.386 ns, hold
++0.058 and +0.026 ns, shift +15.52 and +1.72 ns, mutants 86.7% and 80% (quad)
+and 93.3% and 85% (top), IR drop 0.044% and 0.788%, BIST IR drop 0.040% and
+0.430%, flat timing 8 of 8 (setup +0.222 ns, hold +0.026 ns), hand-off views 25
+and 26 passed, chain order 6 and 22 passed, scan shift 4 and 20 chains, BIST
+on the netlists 2 of 2. The top's stricter antenna item took 52.5 minutes.
+
+The whole run, layouts and items, took from 04:54 to 11:27, about 6.5 hours,
+with a ``make ci`` beside it for the first 31 minutes. This is the first
+single clean-checkout ``make signoff`` that builds and signs off the
+delivered layouts end to end.

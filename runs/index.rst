@@ -470,7 +470,7 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 407,834
    * - top-route-13 (clean checkout)
      - top
-     - clean clone of a3cb353, make signoff at six flow threads (quad eight): both levels' final databases and DEFs bit for bit the closing run's (top final.odb SHA-256 b03596f0..., quad 5990a78f...); GDS equal apart from header dates; deck 54.4 min on the top
+     - clean clone of a3cb353, make signoff at six flow threads (quad eight): both levels' final databases and DEFs bit for bit the closing run's (top final.odb SHA-256 b03596f0..., quad 5990a78f...); GDS equal apart from header dates; deck 54.4 min on the top; sign-off PASS at both levels (28 and 29 passed), make signoff 20 of 20 items in 5,686 s
      - +0.386
      - 0.000
      - +0.026
@@ -551,4 +551,5 @@ Records:
   ``12_slew`` that mends it, and the closing ``make signoff`` of b2bf269
   (route-17, top-route-13): SIGNOFF PASS at both levels.
 - ``35_clean_checkout_make_signoff.rst``: ``make signoff`` from a clean
-  checkout of a3cb353, which rebuilt route-17 and top-route-13 bit for bit.
+  checkout of a3cb353, which rebuilt route-17 and top-route-13 bit for bit and
+  signed both off with every item passing.

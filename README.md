@@ -25,14 +25,14 @@ layouts, each level in a clone of 667604e (whose `runs/signoff.csv` holds the ru
 `build/flow` linked to the run's layouts and the top's `build/signoff/xbar_quad` to the run's quad
 sign-off), gives `SIGNOFF PASS xbar_quad` (29 passed) and `SIGNOFF PASS lagan_xbar` (30 passed).
 
-The closing run is not a clean-checkout run. It ran `make signoff FLOW_THREADS=6
+The closing run reused stages from earlier runs: it ran `make signoff FLOW_THREADS=6
 THREADS_xbar_quad=8 SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=4` in a worktree whose `build/` already
-held route-17 and the top through its stricter antenna stage, so make built only the top's last
-stage (`12_slew`, which buffers the slew and capacitance violators that the ECO routes leave), its
-final database and GDS, and then ran every item. A clean checkout of 9bf7be7 had rebuilt route-17
-bit for bit (the same final database) and the top bit for bit through its size stage, at eight
-threads, before the top's stricter antenna stage stopped at its 3,600 s time-out with other runs
-beside it.
+held route-17 and the top through its stricter antenna stage. The same command from a clean
+checkout of a3cb353 then rebuilt both layouts (the same final databases and DEFs, GDS files equal
+record by record apart from header dates) and passed every item, 20 of 20 in 5,686 s, with the same
+verdicts and a `runs/signoff.csv` equal byte for byte (`runs/35_clean_checkout_make_signoff.rst`).
+The top's last stage, `12_slew`, buffers the slew and capacitance violators that the ECO routes
+leave.
 
 The table gives each target against the delivered layouts. Every figure comes from the closing run:
 sign-off's from its `signoff run --record` of each level, the others from the project's item named
@@ -111,12 +111,10 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 These misses and weaknesses stay on record:
 
-- The closing run of route-17 and top-route-13 reused its stages from the runs before it. A
-  `make signoff` from a clean checkout of a3cb353, at the same thread counts, then rebuilt both
-  layouts: their final databases and DEFs have the closing run's SHA-256, and their GDS files are
-  equal record by record apart from header dates (`runs/35_clean_checkout_make_signoff.rst`). Its
-  top's stricter antenna stage took 54.4 minutes. `ANTENNA_TIMEOUT`, the guard of that flow stage
-  and of both items, is now 7,200 s; the runs so far had 3,600 s.
+- The top's stricter antenna stage and item took 54.4 and 52.5 minutes in the clean-checkout run,
+  and a run with other jobs on the machine once ran past the 3,600 s guard that those runs had.
+  `ANTENNA_TIMEOUT` is now 7,200 s; no run has used it yet. A whole clean-checkout `make signoff`
+  takes about 6.5 hours.
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
@@ -163,7 +161,9 @@ These misses and weaknesses stay on record:
   items side by side and never two top DRC runs at once. The top's stricter antenna deck takes
   about 5.8 GB at three threads and may run beside the top's DRC. The memory of the items running
   together has not been measured.
-- CI time: `make ci` runs its checks side by side. On a clean clone of 4def561 with an empty HOME
+- CI time: `make ci` runs its checks side by side. On a clean clone of 4618c6c with an empty HOME
+  and `CI_CORES=7`, beside a `make signoff` at six to eight threads, it passed 11 of 11 in 1,889 s.
+  On a clean clone of 4def561 with an empty HOME
   and the machine otherwise idle it passed 11 of 11 in 817 s. On a clean clone of 8246e49 it passed
   11 of 11 in 1,066 s at 11 cores, beside the top's stricter antenna deck at four threads. On a clean clone of 87e6fa9 with an empty HOME
   and all 15 cores, it passed 10 of 10 in 635 s, while one other job used up to 4 threads. The
