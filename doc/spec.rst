@@ -626,9 +626,15 @@ in two facing pairs:
 * SRAM0 at the north edge with its pins down,
 * SRAM1 below it, mirrored, with its pins up, so ports 0 and 1 share the
   channel between them,
-* SRAM2 back to back with SRAM1, with its pins down,
+* SRAM2 back to back with SRAM1, 2.1 um below it, with its pins down,
 * SRAM3 at the south edge with its pins up, around the channel of ports 2
   and 3.
+
+The macro's NWell and Metal2 reach to 0 and 0.03 um of its north edge, so
+abutted macros would break the kit's NWell and Metal2 spacing (NW.b, M2.b)
+along their seam. The 2.1 um between SRAM1 and SRAM2 also clears the spacing
+between NWells of different nets (NW.b1, 1.8 um) and keeps SRAM1's pins on the
+0.42 um track grid.
 
 Each channel holds its two ports' ingress manager, reader and BIST collars
 beside the macro pins. The spine side of the quad holds the request builders,
@@ -663,7 +669,10 @@ whole die, quads included, and carry the block's current from both edges to the
 spine, which lies farthest from the taps. The ring is opened at the keep-out and
 the straps that meet it stop at its edges, so each half of the north side is fed
 from its own edge. The straps are sized for the whole block's current, about
-100 um of TopMetal2 per rail at 250 mW (estimate).
+100 um of TopMetal2 per rail at 250 mW (estimate). Each rail of the ring is
+15 um wide and the two stand 5.0 um apart, as the straps' rails do: the kit asks
+5.0 um between TopMetal2 lines that are over 5 um wide and run side by side for
+more than 50 um (TM2.bR).
 
 The quads have Metal1 rails, Metal5 straps (which also cross the SRAMs' Metal4
 supply pins) and TopMetal1 straps. The TopMetal1 straps are the quad's supply

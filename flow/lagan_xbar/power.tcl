@@ -12,10 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of 3.59 mm drops I L R / 8 W, which stays under 1% (12 mV) with W = 120 um of TopMetal2 a rail at
 # 0.0145 ohm a square: twelve straps of 10 um. Ring and straps stop at the keep-out, whose
 # obstructions pdngen leaves alone, so each half of the north edge is fed from its own side.
+# The two rings stand 5.0 um apart: TopMetal2 lines over 5 um wide that run side by side for more
+# than 50 um need 5.0 um (the kit's TM2.bR), and at 3.0 um the VDD and VSS rings broke it along the
+# south edge and both halves of the north edge. The rings then lie 6 to 41 um from the die's edge.
 set core [[ord::get_db_block] getCoreArea]
 set strap_pitch [snap [expr {[ord::dbu_to_microns [$core dy]] / 12}] 4.0]
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 15.0 -spacings 3.0 -core_offsets 4.0
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 15.0 -spacings 5.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_core_ring

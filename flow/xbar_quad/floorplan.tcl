@@ -21,6 +21,11 @@ remove_buffers
 # Every signal pin lies on the macro's south edge in R0. SRAM0 (north, R0) faces SRAM1 (MX) across
 # the channel of ports 0 and 1; SRAM2 (R0) lies back to back with SRAM1 and faces SRAM3 (MX, south)
 # across the channel of ports 2 and 3.
+# SRAM1 and SRAM2 stand 2.1 um apart. The macro's NWell and Metal2 reach to 0 and 0.03 um of its
+# north edge, so abutted macros break the kit's NW.b (0.62 um, same net) and M2.b (0.21 um) along
+# the seam. The gap also clears NW.b1 (1.8 um, different net), and as five tracks of 0.42 um it keeps
+# SRAM1's pins on the same track grid.
+set sram_gap 2.1
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -35,7 +40,7 @@ set sram_height [ord::dbu_to_microns [$master getHeight]]
 set channel [expr {($core_top - $core_bottom - 4 * $sram_height) / 2}]
 set sram3_y $core_bottom
 set sram2_y [expr {$core_bottom + [snap [expr {$sram_height + $channel}] $row_height]}]
-set sram1_y [expr {$sram2_y + $sram_height}]
+set sram1_y [expr {$sram2_y + $sram_height + $sram_gap}]
 set sram0_y [expr {$core_bottom + [snap [expr {$core_top - $core_bottom - $sram_height}] $row_height]}]
 set placements [list R0 $sram0_y MX $sram1_y R0 $sram2_y MX $sram3_y]
 foreach inst $srams {orientation y} $placements {

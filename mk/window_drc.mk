@@ -1,0 +1,50 @@
+# The kit's full DRC, main and extra rules, on windows of both levels' GDS (scripts/window_drc.py)
+#
+# Sign-off's DRC leaves the kit's extra rules out on a block of over 10,000 cells and holds the
+# kit's SRAMs to their pins and metal, so a fault between two macros can pass it: abutted SRAMs
+# broke NW.b and M2.b along their seam in the quad and in every quad of the top. The quad's windows
+# are bands along each SRAM's edges; the top's are bands along each quad's edges and the die's
+# edges, where the ring lies, and the top metals run on the whole die, where the ring's TopMetal2
+# broke TM2.bR.
+
+WINDOW_DRC_THREADS ?= 4
+# A guard against a hung KLayout run, not a bar
+WINDOW_DRC_TIMEOUT ?= 7200
+WINDOW_DRC_OUT := $(SIGNOFF_CHECKS)/window_drc
+SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+SIGNOFF_ITEMS += signoff-window-drc-quad signoff-window-drc-top
+SIGNOFF_THREADS_signoff-window-drc-quad = $(WINDOW_DRC_THREADS)
+SIGNOFF_THREADS_signoff-window-drc-top = $(WINDOW_DRC_THREADS)
+
+.PHONY: signoff-window-drc-quad signoff-window-drc-top check-window-drc-cases
+
+signoff-window-drc-quad:
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(QUAD_DIR)/final.gds --top xbar_quad --macro $(SRAM_CELL) \
+	  --out $(WINDOW_DRC_OUT)/xbar_quad --threads $(WINDOW_DRC_THREADS) --timeout $(WINDOW_DRC_TIMEOUT)
+
+signoff-window-drc-top:
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(TOP_DIR)/final.gds --top lagan_xbar --macro xbar_quad \
+	  --die-band 50 --whole-tables topvia2,topmetal2 --out $(WINDOW_DRC_OUT)/lagan_xbar \
+	  --threads $(WINDOW_DRC_THREADS) --timeout $(WINDOW_DRC_TIMEOUT)
+
+# The check on two cases of its own (tests/cases/sram_seam.py): abutted SRAMs must fail with NW.b
+# and M2.b, and SRAMs at the quad's gap of 2.1 um must pass. About 11 minutes each at four threads.
+check-window-drc-cases:
+	@mkdir -p $(WINDOW_DRC_OUT)/cases
+	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 0 --out $(WINDOW_DRC_OUT)/cases/seam_0.gds
+	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 2.1 --out $(WINDOW_DRC_OUT)/cases/seam_2.1.gds
+	@for gap in 0 2.1; do \
+	  $(PYTHON_EXE) scripts/window_drc.py --gds $(WINDOW_DRC_OUT)/cases/seam_$$gap.gds --top seam_pair \
+	    --macro $(SRAM_CELL) --out $(WINDOW_DRC_OUT)/cases/seam_$$gap --threads $(WINDOW_DRC_THREADS) \
+	    --timeout $(WINDOW_DRC_TIMEOUT) > $(WINDOW_DRC_OUT)/cases/seam_$$gap.txt 2>&1; \
+	  echo "exit $$?" >> $(WINDOW_DRC_OUT)/cases/seam_$$gap.txt; done
+	@tail -n 6 $(WINDOW_DRC_OUT)/cases/seam_0.txt $(WINDOW_DRC_OUT)/cases/seam_2.1.txt
+	@grep -q "^window_drc: rule NW.b: " $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
+	  grep -q "^window_drc: rule M2.b: " $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
+	  grep -q "^window_drc: FAIL" $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
+	  grep -q "^exit 1" $(WINDOW_DRC_OUT)/cases/seam_0.txt || \
+	  { echo "check-window-drc-cases: FAIL, abutted SRAMs were not caught"; exit 1; }
+	@grep -q "^window_drc: PASS" $(WINDOW_DRC_OUT)/cases/seam_2.1.txt && \
+	  grep -q "^exit 0" $(WINDOW_DRC_OUT)/cases/seam_2.1.txt || \
+	  { echo "check-window-drc-cases: FAIL, SRAMs 2.1 um apart did not pass"; exit 1; }
+	@echo "check-window-drc-cases: PASS"
