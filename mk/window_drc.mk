@@ -27,24 +27,33 @@ signoff-window-drc-top:
 	  --die-band 50 --whole-tables topvia2,topmetal2 --out $(WINDOW_DRC_OUT)/lagan_xbar \
 	  --threads $(WINDOW_DRC_THREADS) --timeout $(WINDOW_DRC_TIMEOUT)
 
-# The check on two cases of its own (tests/cases/sram_seam.py): abutted SRAMs must fail with NW.b
-# and M2.b, and SRAMs at the quad's gap of 2.1 um must pass. About 11 minutes each at four threads.
+# The check on cases of its own (tests/cases): abutted SRAMs (sram_seam.py) must fail with NW.b and
+# M2.b, and SRAMs at the quad's gap of 2.1 um must pass, about 11 minutes each at four threads; a
+# TopMetal2 line 3.0 um beside a wide rail (tm2_rails.py) must fail with TM2.bR on the whole-GDS
+# tables, and one 5.0 um from it must pass.
+WINDOW_DRC_CASES := $(WINDOW_DRC_OUT)/cases
 check-window-drc-cases:
-	@mkdir -p $(WINDOW_DRC_OUT)/cases
-	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 0 --out $(WINDOW_DRC_OUT)/cases/seam_0.gds
-	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 2.1 --out $(WINDOW_DRC_OUT)/cases/seam_2.1.gds
+	@mkdir -p $(WINDOW_DRC_CASES)
+	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 0 --out $(WINDOW_DRC_CASES)/seam_0.gds
+	@$(PYTHON_EXE) tests/cases/sram_seam.py --gap 2.1 --out $(WINDOW_DRC_CASES)/seam_2.1.gds
+	@$(PYTHON_EXE) tests/cases/tm2_rails.py --space 3 --out $(WINDOW_DRC_CASES)/rails_3.gds
+	@$(PYTHON_EXE) tests/cases/tm2_rails.py --space 5 --out $(WINDOW_DRC_CASES)/rails_5.gds
 	@for gap in 0 2.1; do \
-	  $(PYTHON_EXE) scripts/window_drc.py --gds $(WINDOW_DRC_OUT)/cases/seam_$$gap.gds --top seam_pair \
-	    --macro $(SRAM_CELL) --out $(WINDOW_DRC_OUT)/cases/seam_$$gap --threads $(WINDOW_DRC_THREADS) \
-	    --timeout $(WINDOW_DRC_TIMEOUT) > $(WINDOW_DRC_OUT)/cases/seam_$$gap.txt 2>&1; \
-	  echo "exit $$?" >> $(WINDOW_DRC_OUT)/cases/seam_$$gap.txt; done
-	@tail -n 6 $(WINDOW_DRC_OUT)/cases/seam_0.txt $(WINDOW_DRC_OUT)/cases/seam_2.1.txt
-	@grep -q "^window_drc: rule NW.b: " $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
-	  grep -q "^window_drc: rule M2.b: " $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
-	  grep -q "^window_drc: FAIL" $(WINDOW_DRC_OUT)/cases/seam_0.txt && \
-	  grep -q "^exit 1" $(WINDOW_DRC_OUT)/cases/seam_0.txt || \
-	  { echo "check-window-drc-cases: FAIL, abutted SRAMs were not caught"; exit 1; }
-	@grep -q "^window_drc: PASS" $(WINDOW_DRC_OUT)/cases/seam_2.1.txt && \
-	  grep -q "^exit 0" $(WINDOW_DRC_OUT)/cases/seam_2.1.txt || \
-	  { echo "check-window-drc-cases: FAIL, SRAMs 2.1 um apart did not pass"; exit 1; }
-	@echo "check-window-drc-cases: PASS"
+	  $(PYTHON_EXE) scripts/window_drc.py --gds $(WINDOW_DRC_CASES)/seam_$$gap.gds --top seam_pair \
+	    --macro $(SRAM_CELL) --out $(WINDOW_DRC_CASES)/seam_$$gap --threads $(WINDOW_DRC_THREADS) \
+	    --timeout $(WINDOW_DRC_TIMEOUT) > $(WINDOW_DRC_CASES)/seam_$$gap.txt 2>&1; \
+	  echo "exit $$?" >> $(WINDOW_DRC_CASES)/seam_$$gap.txt; done
+	@for space in 3 5; do \
+	  $(PYTHON_EXE) scripts/window_drc.py --gds $(WINDOW_DRC_CASES)/rails_$$space.gds --top tm2_rails \
+	    --whole-tables topvia2,topmetal2 --out $(WINDOW_DRC_CASES)/rails_$$space --threads 2 \
+	    --timeout $(WINDOW_DRC_TIMEOUT) > $(WINDOW_DRC_CASES)/rails_$$space.txt 2>&1; \
+	  echo "exit $$?" >> $(WINDOW_DRC_CASES)/rails_$$space.txt; done
+	@tail -n 5 $(foreach case,seam_0 seam_2.1 rails_3 rails_5,$(WINDOW_DRC_CASES)/$(case).txt)
+	@failed=0; \
+	for rule in NW.b M2.b; do grep -q "^window_drc: rule $$rule: " $(WINDOW_DRC_CASES)/seam_0.txt || failed=1; done; \
+	grep -q "^window_drc: rule TM2.bR: " $(WINDOW_DRC_CASES)/rails_3.txt || failed=1; \
+	for case in seam_0 rails_3; do grep -q "^window_drc: FAIL" $(WINDOW_DRC_CASES)/$$case.txt && \
+	  grep -q "^exit 1" $(WINDOW_DRC_CASES)/$$case.txt || failed=1; done; \
+	for case in seam_2.1 rails_5; do grep -q "^window_drc: PASS" $(WINDOW_DRC_CASES)/$$case.txt && \
+	  grep -q "^exit 0" $(WINDOW_DRC_CASES)/$$case.txt || failed=1; done; \
+	if [ $$failed = 0 ]; then echo "check-window-drc-cases: PASS"; else echo "check-window-drc-cases: FAIL"; exit 1; fi

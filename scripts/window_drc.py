@@ -248,8 +248,8 @@ def main():
                 raise CheckError(f"{what} {path} is missing")
         if shutil.which("klayout") is None:
             raise CheckError("klayout is not on PATH")
-        if not args.macro and args.die_band <= 0:
-            raise CheckError("nothing to cut: give --macro or --die-band")
+        if not args.macro and args.die_band <= 0 and not args.whole_tables:
+            raise CheckError("nothing to check: give --macro, --die-band or --whole-tables")
         os.makedirs(args.out, exist_ok=True)
         layout = db.Layout()
         layout.read(args.gds)
@@ -290,7 +290,7 @@ def main():
             jobs.append((name, cut_path, cut_top, cut_band))
         say(f"{len(groups)} groups of windows, {area:.0f} um2 in all, die {die.area() * layout.dbu ** 2:.0f} um2")
         parallel = max(1, args.threads // 2)
-        with concurrent.futures.ThreadPoolExecutor(max_workers=parallel) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(parallel, len(jobs)))) as pool:
             futures = [pool.submit(run_kit, runner, cut_path, cut_top, os.path.splitext(cut_path)[0], 2,
                                    args.timeout, []) for name, cut_path, cut_top, cut_band in jobs]
             results = [future.result() for future in futures]
