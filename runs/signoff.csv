@@ -26,15 +26,15 @@ xbar_quad,bench_head_latency_cycles,10
 xbar_quad,bench_workload_beats_per_cycle,16
 xbar_quad,bench_workload_window_end_ns,13952
 xbar_quad,bench_workload_window_start_ns,2912
-xbar_quad,cell_area_um2,825398
+xbar_quad,cell_area_um2,826283
 xbar_quad,core_area_um2,2.24614e+06
 xbar_quad,die_area_um2,2.28744e+06
 xbar_quad,excepted_endpoints,0
 xbar_quad,exceptions,2
-xbar_quad,hold_slack_ns,0.058362
+xbar_quad,hold_slack_ns,0.062294
 xbar_quad,period_ns,8
-xbar_quad,power_mw,76.8808
-xbar_quad,setup_slack_ns,0.145993
+xbar_quad,power_mw,77.0867
+xbar_quad,setup_slack_ns,0.022711
 xbar_quad,synth_cells,47009
 xbar_quad,timed_endpoints,58592
-xbar_quad,wire_length_um,3.31147e+06
+xbar_quad,wire_length_um,3.32106e+06

@@ -12,4 +12,4 @@ to_ns = "bist_end_ns"
 # Each quad counts with power_mw of the quad's own BIST run (signoff/xbar_quad_bist.toml), entered
 # by hand because sign-off reads a block's power only from a whole run of that block. Renew it after
 # that run. make signoff-bist-top stops while the two differ by more than 1%.
-macro_mw.xbar_quad = 41.47
+macro_mw.xbar_quad = 41.46

@@ -154,8 +154,13 @@ These misses and weaknesses stay on record:
 - The quads' BIST power in the top's BIST IR run is entered by hand from the quad's BIST run, so the
   top's BIST IR drop is an estimate, and the entry must be renewed after every quad layout
   (`make signoff-bist-top` stops while it is more than 1% off).
-- DRC runs without the kit's extra rules and without density, as configured for blocks over 10,000
-  cells (sign-off's notes); fill and density are the chip's.
+- Sign-off's DRC runs without the kit's extra rules and without density, as configured for blocks
+  over 10,000 cells (sign-off's notes); fill and density are the chip's. The project's
+  `signoff-window-drc-quad` and `-top` items run the kit's main and extra rules, with the
+  recommended ones, only in bands 25 um either side of each SRAM's edges (quad) and each quad's and
+  the die's edges (top), and count markers within 5 um of those edges; the top's TopMetal2 and
+  TopVia2 tables run on the whole die (`scripts/window_drc.py`). The rest of each die has not been
+  run with the extra rules. Markers within 3 um of a cut are left out as cut artefacts.
 - Two DRC runs of the top do not fit in the machine's 48 GB together: one was stopped by the
   out-of-memory killer at 12.5 GB (`runs/25_closing_make_signoff.rst`). `make signoff` runs its
   items side by side and never two top DRC runs at once. The top's stricter antenna deck takes
