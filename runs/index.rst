@@ -477,6 +477,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 407,834
+   * - route-18
+     - quad
+     - SRAM1 2.1 um above SRAM2 (d13b56b), from synthesis at eight threads; sign-off: PASS, 29 passed; 77.09 mW, IR 0.038%; signoff-window-drc-quad: 0 markers at the SRAM edges
+     - +0.023
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 826,283
 
 Records:
 
@@ -553,3 +562,7 @@ Records:
 - ``35_clean_checkout_make_signoff.rst``: ``make signoff`` from a clean
   checkout of a3cb353, which rebuilt route-17 and top-route-13 bit for bit and
   signed both off with every item passing.
+- ``36_kit_rules_windows.rst``: NW.b and M2.b at the seam of SRAM1 and SRAM2 and
+  TM2.bR at the top's rings, found by the kit's decks on cut-outs, the SRAMs
+  2.1 um apart and the rings 5.0 um apart, the check ``window_drc.py`` on
+  windows of each level (route-18, top-route-14).

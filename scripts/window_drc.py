@@ -289,11 +289,14 @@ def main():
             cut_top = write_windows(layout, top, boxes, cut_path, f"WINDOWS_{index}")
             jobs.append((name, cut_path, cut_top, cut_band))
         say(f"{len(groups)} groups of windows, {area:.0f} um2 in all, die {die.area() * layout.dbu ** 2:.0f} um2")
+        # The top's west and east bands took four times as long as its north and south bands
+        # (40 against 10 minutes a quad), so they start first
+        order = sorted(range(len(jobs)), key=lambda i: ("west and east" not in jobs[i][0], i))
         parallel = max(1, args.threads // 2)
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(parallel, len(jobs)))) as pool:
-            futures = [pool.submit(run_kit, runner, cut_path, cut_top, os.path.splitext(cut_path)[0], 2,
-                                   args.timeout, []) for name, cut_path, cut_top, cut_band in jobs]
-            results = [future.result() for future in futures]
+            futures = {i: pool.submit(run_kit, runner, jobs[i][1], jobs[i][2], os.path.splitext(jobs[i][1])[0], 2,
+                                      args.timeout, []) for i in order}
+            results = [futures[i].result() for i in range(len(jobs))]
         found, left_out = [], 0
         for (name, cut_path, cut_top, cut_band), reports in zip(jobs, results):
             cut_layout = db.Layout()
