@@ -8,8 +8,8 @@ buses. The behavior at every port is specified in the Lagan-XBAR interface
 document. These notes cover what you must provide around the block, how to
 place and power it, and what the hand-off views contain.
 
-Figures from a layout come from the closing run of the RTL with the ingress
-and APB bridge mends: route-17 of ``xbar_quad`` and top-route-13 of
+Figures from a layout come from the delivered layouts of the RTL with the
+ingress and APB bridge mends: route-18 of ``xbar_quad`` and top-route-14 of
 ``lagan_xbar``, both passing sign-off.
 The generated tables are written by ``scripts/check_views.py`` from the final
 databases and hand-off views of those two runs, and each table names its run.
@@ -59,7 +59,7 @@ quad's own insertion delay, and the latest is a register of the top.
 .. begin generated lagan_xbar clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-13
+.. list-table:: Clock latency of ``lagan_xbar`` in its timing views, top-route-14
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -70,49 +70,49 @@ quad's own insertion delay, and the latest is a register of the top.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
-     - 3.327
-     - 1.365
-     - 3.576
+     - 3.438
+     - 1.366
+     - 3.888
    * - ``clk``
      - typ_1p20V_25C
-     - 2.063
+     - 2.126
      - 0.853
-     - 2.214
+     - 2.397
    * - ``clk``
      - fast_1p32V_m40C
-     - 1.376
-     - 0.574
-     - 1.475
-   * - ``pclk``
-     - slow_1p08V_125C
-     - 0.533
-     - 0.526
-     - 0.542
-   * - ``pclk``
-     - typ_1p20V_25C
-     - 0.336
-     - 0.330
-     - 0.343
-   * - ``pclk``
-     - fast_1p32V_m40C
-     - 0.228
-     - 0.223
-     - 0.234
-   * - ``tck``
-     - slow_1p08V_125C
-     - 3.023
-     - 1.968
-     - 3.917
-   * - ``tck``
-     - typ_1p20V_25C
-     - 1.885
-     - 1.233
-     - 2.422
-   * - ``tck``
-     - fast_1p32V_m40C
-     - 1.256
-     - 0.837
+     - 1.413
+     - 0.572
      - 1.583
+   * - ``pclk``
+     - slow_1p08V_125C
+     - 0.482
+     - 0.473
+     - 0.487
+   * - ``pclk``
+     - typ_1p20V_25C
+     - 0.308
+     - 0.299
+     - 0.311
+   * - ``pclk``
+     - fast_1p32V_m40C
+     - 0.213
+     - 0.204
+     - 0.216
+   * - ``tck``
+     - slow_1p08V_125C
+     - 3.232
+     - 2.081
+     - 4.188
+   * - ``tck``
+     - typ_1p20V_25C
+     - 2.009
+     - 1.300
+     - 2.581
+   * - ``tck``
+     - fast_1p32V_m40C
+     - 1.333
+     - 0.877
+     - 1.684
 
 .. end generated lagan_xbar clocks
 
@@ -230,7 +230,7 @@ The north edge has no pins.
 .. begin generated lagan_xbar outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``lagan_xbar``, top-route-13
+.. list-table:: Outline of ``lagan_xbar``, top-route-14
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -240,15 +240,15 @@ The north edge has no pins.
      - Power, typical corner (sign-off)
    * - 4,040.00 by 2,992.00
      - 1,348
-     - 0.788%
-     - 337.8 mW
+     - 0.809%
+     - 338.7 mW
 
 .. end generated lagan_xbar outline
 
 .. begin generated lagan_xbar pins
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-13
+.. list-table:: Pins of ``lagan_xbar`` by edge, top-route-14
    :header-rows: 1
    :widths: 10 40 15 35
 
@@ -259,83 +259,83 @@ The north edge has no pins.
    * - west
      - ``rx_valid[7:0]``
      - Metal3
-     - 255.78 to 2,733.78
+     - 254.94 to 2,734.62
    * - west
      - ``rx_ready[7:0]``
      - Metal3
-     - 257.88 to 2,731.68
+     - 257.04 to 2,732.52
    * - west
      - ``rx_last[7:0]``
      - Metal3
-     - 259.98 to 2,729.58
+     - 259.14 to 2,730.42
    * - west
      - ``rx_dest[31:0]``
      - Metal3
-     - 262.08 to 2,727.48
+     - 261.24 to 2,728.32
    * - west
      - ``rx_prio[15:0]``
      - Metal3
-     - 270.48 to 2,719.08
+     - 269.64 to 2,719.92
    * - west
      - ``rx_data[255:0]``
      - Metal3
-     - 274.68 to 2,714.88
+     - 273.84 to 2,715.72
    * - west
      - ``tx_valid[7:0]``
      - Metal3
-     - 341.88 to 2,647.68
+     - 341.04 to 2,648.52
    * - west
      - ``tx_ready[7:0]``
      - Metal3
-     - 343.98 to 2,645.58
+     - 343.14 to 2,646.42
    * - west
      - ``tx_last[7:0]``
      - Metal3
-     - 346.08 to 2,643.48
+     - 345.24 to 2,644.32
    * - west
      - ``tx_data[255:0]``
      - Metal3
-     - 348.18 to 2,641.38
+     - 347.34 to 2,642.22
    * - east
      - ``rx_valid[15:8]``
      - Metal3
-     - 255.78 to 2,733.78
+     - 254.94 to 2,734.62
    * - east
      - ``rx_ready[15:8]``
      - Metal3
-     - 257.88 to 2,731.68
+     - 257.04 to 2,732.52
    * - east
      - ``rx_last[15:8]``
      - Metal3
-     - 259.98 to 2,729.58
+     - 259.14 to 2,730.42
    * - east
      - ``rx_dest[63:32]``
      - Metal3
-     - 262.08 to 2,727.48
+     - 261.24 to 2,728.32
    * - east
      - ``rx_prio[31:16]``
      - Metal3
-     - 270.48 to 2,719.08
+     - 269.64 to 2,719.92
    * - east
      - ``rx_data[511:256]``
      - Metal3
-     - 274.68 to 2,714.88
+     - 273.84 to 2,715.72
    * - east
      - ``tx_valid[15:8]``
      - Metal3
-     - 341.88 to 2,647.68
+     - 341.04 to 2,648.52
    * - east
      - ``tx_ready[15:8]``
      - Metal3
-     - 343.98 to 2,645.58
+     - 343.14 to 2,646.42
    * - east
      - ``tx_last[15:8]``
      - Metal3
-     - 346.08 to 2,643.48
+     - 345.24 to 2,644.32
    * - east
      - ``tx_data[511:256]``
      - Metal3
-     - 348.18 to 2,641.38
+     - 347.34 to 2,642.22
    * - south
      - ``scan_in[19:0]``
      - Metal2
@@ -450,7 +450,7 @@ come from the north, outside the block.
 .. begin generated lagan_xbar keepout
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Keep-out of ``lagan_xbar``, top-route-13
+.. list-table:: Keep-out of ``lagan_xbar``, top-route-14
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -486,7 +486,7 @@ a supply fed at these taps.
 .. begin generated lagan_xbar taps
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Supply taps of ``lagan_xbar``, top-route-13
+.. list-table:: Supply taps of ``lagan_xbar``, top-route-14
    :header-rows: 1
    :widths: 12 12 16 14 46
 
@@ -522,9 +522,9 @@ The specification's static IR-drop limit is 2% per rail at 1.25 times
 full-load power, which is 1.6% at the workload's power. The block takes all of
 it from the taps inward: 1.0% for the top's ring and straps and 0.6% for the
 grid inside each quad. The drop of the chip grid up to the taps comes on top
-and is the chip's to budget. Sign-off measured 0.788% at the top and 0.044% in
-the quad (top-route-13 and route-17). In BIST, the quad's own run measured
-0.040% at 41.47 mW, and the top's 0.430% at 179.7 mW, which is an estimate, because the quads
+and is the chip's to budget. Sign-off measured 0.809% at the top and 0.038% in
+the quad (top-route-14 and route-18). In BIST, the quad's own run measured
+0.026% at 41.46 mW, and the top's 0.443% at 179.5 mW, which is an estimate, because the quads
 count there with a BIST power entered by hand from the quad's run.
 
 
@@ -575,7 +575,7 @@ the pin to the output with 20 fF outside.
 .. begin generated lagan_xbar inputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-13
+.. list-table:: Input timing of ``lagan_xbar`` in its timing views, top-route-14
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -585,83 +585,83 @@ the pin to the output with 20 fF outside.
      - Hold, fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -2.462
-     - 1.085
+     - -2.540
+     - 1.106
    * - ``rx_data`` (estimate)
      - ``clk``
-     - -1.879
-     - 1.151
+     - -2.036
+     - 1.198
    * - ``rx_dest`` (estimate)
      - ``clk``
-     - 0.429
-     - 1.131
+     - 0.357
+     - 1.141
    * - ``rx_last`` (estimate)
      - ``clk``
-     - -0.356
-     - 1.062
+     - -0.417
+     - 1.098
    * - ``rx_prio`` (estimate)
      - ``clk``
-     - -0.204
-     - 1.098
+     - 0.345
+     - 1.115
    * - ``rx_valid`` (estimate)
      - ``clk``
-     - 0.258
-     - 1.007
+     - 0.032
+     - 0.999
    * - ``scan_in`` (estimate)
      - ``clk``
-     - -1.863
-     - 1.103
+     - -1.727
+     - 1.151
    * - ``tx_ready`` (estimate)
      - ``clk``
-     - 0.415
-     - 1.125
+     - 0.182
+     - 1.142
    * - ``apb_paddr``
      - ``pclk``
-     - 0.417
-     - 0.041
+     - 0.643
+     - 0.016
    * - ``apb_penable``
      - ``pclk``
-     - 2.115
-     - -0.094
+     - 2.041
+     - -0.096
    * - ``apb_psel``
      - ``pclk``
-     - 2.161
-     - -0.094
+     - 2.050
+     - -0.087
    * - ``apb_pwdata``
      - ``pclk``
-     - 0.292
-     - 0.014
+     - 0.354
+     - -0.014
    * - ``apb_pwrite``
      - ``pclk``
-     - 0.252
-     - -0.029
+     - 0.255
+     - -0.030
    * - ``presetn``
      - ``pclk``
-     - -0.065
-     - 0.070
+     - -0.009
+     - 0.050
    * - ``scan_in`` (estimate)
      - ``tck``
-     - -1.662
-     - 0.760
+     - -1.725
+     - 0.782
    * - ``tap_tdi``
      - ``tck``
-     - -0.249
-     - 0.753
+     - -0.236
+     - 0.998
    * - ``tap_tms``
      - ``tck``
-     - -0.295
-     - 0.592
+     - -0.496
+     - 0.643
    * - ``trst_n``
      - ``tck``
-     - -1.495
-     - 0.699
+     - -1.532
+     - 0.722
 
 .. end generated lagan_xbar inputs
 
 .. begin generated lagan_xbar outputs
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-13
+.. list-table:: Output timing of ``lagan_xbar`` in its timing views, 20 fF load, top-route-14
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -671,40 +671,40 @@ the pin to the output with 20 fF outside.
      - Earliest, fast corner (ns)
    * - ``rx_ready`` (estimate)
      - ``clk``
-     - 5.472
-     - 1.979
+     - 5.329
+     - 1.941
    * - ``scan_out`` (estimate)
      - ``clk``
-     - 6.085
-     - 1.795
+     - 6.254
+     - 1.762
    * - ``tx_data`` (estimate)
      - ``clk``
-     - 5.090
-     - 1.805
+     - 5.141
+     - 1.800
    * - ``tx_last`` (estimate)
      - ``clk``
-     - 5.111
-     - 1.923
+     - 5.235
+     - 1.931
    * - ``tx_valid`` (estimate)
      - ``clk``
-     - 5.231
-     - 1.963
+     - 5.367
+     - 1.944
    * - ``apb_prdata``
      - ``pclk``
-     - 1.397
-     - 0.501
+     - 1.327
+     - 0.482
    * - ``apb_pready``
      - ``pclk``
-     - 1.377
-     - 0.537
+     - 1.336
+     - 0.530
    * - ``apb_pslverr``
      - ``pclk``
-     - 1.338
-     - 0.526
+     - 1.287
+     - 0.512
    * - ``tap_tdo``
      - ``tck``, falling edge
-     - 3.440
-     - 1.371
+     - 3.690
+     - 1.465
 
 .. end generated lagan_xbar outputs
 
@@ -756,9 +756,9 @@ each endpoint, which often starts at another port, and it derates the data
 path and the capture clock apart, which a single setup or hold value cannot
 show. The common offset of the outputs is the clock port's driving cell, which
 the models leave out (up to 0.43 ns, at the quad's slow corner), and the
-derate and pessimism removal on the reference register. On route-17 and
-top-route-13 every check passed at both levels (quad 25, top 26), within the
-same ``make signoff`` run that signed the layouts off.
+derate and pessimism removal on the reference register. On route-18 and
+top-route-14 every check passed at both levels (quad 25, top 26), in the
+``make signoff`` run of the top's items on the signed-off layouts.
 
 
 Hand-off views
@@ -810,7 +810,7 @@ Its outline and clock latency are below.
 .. begin generated xbar_quad outline
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Outline of ``xbar_quad``, route-17
+.. list-table:: Outline of ``xbar_quad``, route-18
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -820,15 +820,15 @@ Its outline and clock latency are below.
      - Power, typical corner (sign-off)
    * - 1,583.00 by 1,445.00
      - 887
-     - 0.044%
-     - 76.9 mW
+     - 0.038%
+     - 77.1 mW
 
 .. end generated xbar_quad outline
 
 .. begin generated xbar_quad clocks
    Written by scripts/check_views.py from the final database and hand-off views.
 
-.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-17
+.. list-table:: Clock latency of ``xbar_quad`` in its timing views, route-18
    :header-rows: 1
    :widths: 12 24 22 21 21
 
@@ -839,19 +839,19 @@ Its outline and clock latency are below.
      - Latest sink (ns)
    * - ``clk``
      - slow_1p08V_125C
-     - 2.017
-     - 1.230
-     - 2.262
+     - 2.018
+     - 1.185
+     - 2.419
    * - ``clk``
      - typ_1p20V_25C
-     - 1.293
-     - 0.799
-     - 1.461
+     - 1.295
+     - 0.770
+     - 1.573
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.884
-     - 0.552
-     - 1.015
+     - 0.888
+     - 0.537
+     - 1.096
 
 .. end generated xbar_quad clocks
 

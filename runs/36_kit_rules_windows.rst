@@ -176,4 +176,104 @@ which renews the top's hand entry from 41.47 mW.
 top-route-14
 ------------
 
-The top on route-18 was being built when this part of the record was written.
+``make flow-final-top FLOW_THREADS=6 THREADS_xbar_quad=8 THREADS_lagan_xbar=10``
+on route-18, with the rings 5.0 um apart, from 23:21 (route-18's views) to
+02:13, about 2.9 hours, of which the stricter antenna deck took about 57
+minutes. The flow's figures: no global-route overflow, no detailed-route
+violation; after the routed sizing pass setup +0.402 ns and hold +0.030 ns
+(the flow's extraction); the stricter deck marked one gate
+(``fanout20136/A`` on ``quad_xb_in_data[509]``, 297.3 at Metal3), which the
+``11_antenna`` stage gave a diode; ``12_slew`` found no net over the slew or
+capacitance limit; the final reports give setup +0.351 ns in func, capture and
+bist, +1.586 ns in shift, and hold +0.067 ns.
+
+``window_drc.py`` on top-route-14's ``10_size`` GDS, at eight threads beside
+the flow's antenna deck, took 82 minutes: 10 groups, 1,954,400 um2 of
+windows, each quad's west and east bands about 40 minutes and its north and
+south bands about 10. Then the TopVia2 and TopMetal2 tables on the whole die
+took 156 s and found nothing::
+
+   window_drc: 8118 markers at cuts left out
+   window_drc: kit runner on 10_size.gds: exit 0 in 156 s
+   window_drc: 0 markers counted in 0 rules
+   window_drc: PASS
+
+The top's items ran in one ``make signoff`` with ``SIGNOFF_ITEMS`` set to
+them (the command is in the README's Status), from 02:24, beside the window
+check on ``10_size`` until 02:31, a ``signoff-handoff`` run by hand and, at
+the end, the routed pictures:
+
+.. code-block:: text
+
+   SIGNOFF PASS lagan_xbar: 30 passed; not applicable: frozen, rebuilt, faults, record
+   signoff: signoff-top PASS in 2939 s (+0 to +2939 s)
+   signoff: signoff-handoff PASS in 11 s (+2939 to +2950 s)
+   signoff: signoff-views PASS in 32 s (+2950 to +2981 s)
+   signoff: signoff-flat-timing PASS in 328 s (+2950 to +3278 s)
+   signoff: signoff-hold-top PASS in 6 s (+3278 to +3284 s)
+   signoff: signoff-floorplan-top PASS in 9 s (+3278 to +3287 s)
+   signoff: signoff-reset-x PASS in 54 s (+3278 to +3332 s)
+   signoff: signoff-clock-top PASS in 135 s (+3278 to +3412 s)
+   signoff: signoff-antenna-top PASS in 3470 s (+0 to +3470 s)
+   signoff: signoff-scan-shift-top PASS in 569 s (+2950 to +3519 s)
+   signoff: signoff-bist-netlist PASS in 602 s (+2981 to +3583 s)
+   signoff: signoff-window-drc-top PASS in 3676 s (+0 to +3676 s)
+   signoff: signoff-alloc-iters PASS in 322 s (+3470 to +3792 s)
+   signoff: signoff-bist-top PASS in 528 s (+3412 to +3940 s)
+   signoff: 14 passed, 0 open, 0 failed in 3940 s
+
+``signoff-handoff`` had been run once by hand at 02:42, so the item found its
+views up to date. ``signoff-window-drc-top`` on the final GDS gave the same
+result as on ``10_size``: 10 groups, 8,118 markers at cuts left out, the
+TopVia2 and TopMetal2 tables on the whole die clean in 222 s, and::
+
+   window_drc: 0 markers counted in 0 rules
+   window_drc: PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-route-13
+     - top-route-14
+   * - Setup slack, slow corner (sign-off)
+     - +0.386 ns
+     - +0.351 ns
+   * - Hold slack, fast corner (output hold of ``tap_tdo``)
+     - +0.026 ns
+     - +0.040 ns
+   * - Setup slack in shift
+     - +1.72 ns
+     - +1.586 ns
+   * - Flat timing setup, hold, shift
+     - +0.222, +0.026, +2.703 ns
+     - +0.023, +0.042, +3.189 ns
+   * - Power, typical corner
+     - 337.8 mW
+     - 338.7 mW
+   * - Static IR drop
+     - 0.788%
+     - 0.809%
+   * - Clock pin slew
+     - 97.1 ps
+     - 96.8 ps
+   * - Cell area
+     - 407,834 um2
+     - 409,227 um2
+   * - Hold buffers
+     - 278
+     - 200
+
+Flat timing's worst setup path, +0.023 ns at the slow corner, runs in
+``u_quad3`` from ``g_port[1].u_port.grant_port[2]`` (the quad's own worst
+path); its worst hold, +0.042 ns at the fast corner, runs from the top's
+``quad_xb_out_data[348]`` register into ``u_quad1``'s egress. The top's own
+worst setup path runs from ``al_output_source[74]`` to
+``quad_xb_out_data[467]``. Other items: views 25 of 25 (quad) and 26 of 26
+(top), chain order 6 of 6 and 22 of 22, floorplan 20 of 20, hold area 2 of 2
+(200 hold buffers, 0.35%), clock report 8 of 8 (each quad +0.018 to
++0.026 ns after the top's register mean), reset 9 of 9, scan shift 20 of 20,
+BIST on the netlists 2 of 2, stricter antenna deck no gate over 200, BIST
+IR drop 0.443% at 179.5 mW (estimate: the quads count with 41.46 mW entered
+by hand).

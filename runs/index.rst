@@ -486,6 +486,15 @@ these runs did not reach. The records beside this file give causes and fixes.
      - 0
      - 0
      - 826,283
+   * - top-route-14
+     - top
+     - on route-18 with the rings 5.0 um apart (d13b56b), at ten threads; sign-off: PASS, 30 passed; 338.7 mW, IR 0.809%; flat timing +0.023 and +0.042; signoff-window-drc-top: 0 markers at quad and die edges, TopMetal2 clean on the whole die
+     - +0.351
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 409,227
 
 Records:
 

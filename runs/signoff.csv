@@ -6,19 +6,19 @@ lagan_xbar,bench_head_latency_cycles,10
 lagan_xbar,bench_workload_beats_per_cycle,16
 lagan_xbar,bench_workload_window_end_ns,13952
 lagan_xbar,bench_workload_window_start_ns,2912
-lagan_xbar,cell_area_um2,407834
+lagan_xbar,cell_area_um2,409227
 lagan_xbar,core_area_um2,1.14505e+07
 lagan_xbar,die_area_um2,1.20877e+07
 lagan_xbar,excepted_endpoints,1458
 lagan_xbar,exceptions,6
-lagan_xbar,hold_slack_ns,0.025802
+lagan_xbar,hold_slack_ns,0.04038
 lagan_xbar,max_delays_ns,8
 lagan_xbar,period_ns,8
-lagan_xbar,power_mw,337.769
-lagan_xbar,setup_slack_ns,0.386467
+lagan_xbar,power_mw,338.668
+lagan_xbar,setup_slack_ns,0.350529
 lagan_xbar,synth_cells,33097
 lagan_xbar,timed_endpoints,27452
-lagan_xbar,wire_length_um,3.94723e+06
+lagan_xbar,wire_length_um,4.03248e+06
 xbar_quad,bench_bist_end_ns,74713.1
 xbar_quad,bench_bist_start_ns,31614.1
 xbar_quad,bench_cycles,2114

@@ -7,80 +7,81 @@ packet to its output. The block is built as a quad partition `xbar_quad` (four p
 placed four times under the top level `lagan_xbar`, which holds the allocator, the crossbar, the APB
 register bridge, the TAP and the BIST controller.
 
-![Routed top level, top-route-13](runs/lagan_xbar_routed.png)
+![Routed top level, top-route-14](runs/lagan_xbar_routed.png)
 
 ## Status
 
-The delivered layouts are route-17 (`xbar_quad`) and top-route-13 (`lagan_xbar`), built from the
-RTL at this commit (RTL freeze, below). Both pass sign-off in the closing `make signoff` of commit
-b2bf269 (`runs/34_closing_make_signoff.rst`):
+The delivered layouts are route-18 (`xbar_quad`) and top-route-14 (`lagan_xbar`), built from the
+RTL at this commit (RTL freeze, below) with SRAM1 2.1 um above SRAM2 in each quad and the top's
+VDD and VSS rings 5.0 um apart (`runs/36_kit_rules_windows.rst`). Both pass sign-off:
 
-    SIGNOFF PASS xbar_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS lagan_xbar: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS xbar_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lagan_xbar: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Lock is not applicable in a clone without the locked copy of the limits, as in CI, and record
-because the run wrote its figures to `runs/signoff.csv` (`SIGNOFF_FLAGS=--record`). `signoff lock`
-in a checkout that has the locked copy gives `LOCK PASS`. `signoff run --release` on the same
-layouts, each level in a clone of 667604e (whose `runs/signoff.csv` holds the run's figures, with
-`build/flow` linked to the run's layouts and the top's `build/signoff/xbar_quad` to the run's quad
-sign-off), gives `SIGNOFF PASS xbar_quad` (29 passed) and `SIGNOFF PASS lagan_xbar` (30 passed).
+Record is not applicable because each run wrote its figures to `runs/signoff.csv`
+(`SIGNOFF_FLAGS=--record`); lock passed, since this machine holds the locked copy of the limits, and
+is not applicable in a clone without it, as in CI. No `signoff run --release` was run on these
+layouts.
 
-The closing run reused stages from earlier runs: it ran `make signoff FLOW_THREADS=6
-THREADS_xbar_quad=8 SIGNOFF_FLAGS=--record FLAT_TIMING_JOBS=4` in a worktree whose `build/` already
-held route-17 and the top through its stricter antenna stage. The same command from a clean
-checkout of a3cb353 then rebuilt both layouts (the same final databases and DEFs, GDS files equal
-record by record apart from header dates) and passed every item, 20 of 20 in 5,686 s, with the same
-verdicts and a `runs/signoff.csv` equal byte for byte (`runs/35_clean_checkout_make_signoff.rst`).
-The top's last stage, `12_slew`, buffers the slew and capacitance violators that the ECO routes
-leave.
+The layouts before them, route-17 and top-route-13, break the kit's NW.b and M2.b along the seam
+where SRAM1 stood on SRAM2, in the quad and in every quad of the top, and the top's rings, 3.0 um
+apart, break TM2.bR; sign-off's DRC passed them. The project's `signoff-window-drc-quad` and `-top`
+items now run the kit's main and extra rules on bands along each SRAM's, each quad's and the die's
+edges, and the top metals on the whole die, and find nothing on route-18 and top-route-14.
 
-The table gives each target against the delivered layouts. Every figure comes from the closing run:
-sign-off's from its `signoff run --record` of each level, the others from the project's item named
-in the Run column.
+How they were built: route-18 by `make build/flow/xbar_quad/final.gds FLOW_THREADS=6
+THREADS_xbar_quad=8` from synthesis at commit d13b56b; top-route-14 by `make flow-final-top
+FLOW_THREADS=6 THREADS_xbar_quad=8 THREADS_lagan_xbar=10` on it. The quad's items ran one by one as
+their inputs were ready, `signoff-quad` with `SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`; the top's
+items ran together in one `make signoff` with the same thread counts, `SIGNOFF_FLAGS=--record
+FLAT_TIMING_JOBS=4 SIGNOFF_JOBS=4 WINDOW_DRC_THREADS=8 SIGNOFF_CORES=18` and `SIGNOFF_ITEMS` set to
+the 14 items of the top and of both levels (`signoff-window-drc-top`, `signoff-antenna-top`, `signoff-top`, `signoff-handoff`, `signoff-views`, `signoff-flat-timing`, `signoff-scan-shift-top`, `signoff-bist-netlist`, `signoff-reset-x`, `signoff-floorplan-top`, `signoff-hold-top`, `signoff-clock-top`, `signoff-bist-top` and `signoff-alloc-iters`), which all passed in 3,940 s. No `make signoff` from a clean
+checkout has been run on these layouts.
+
+The table gives each target against the delivered layouts. Sign-off's figures come from its
+`signoff run --record` of each level, the others from the project's item named in the Run column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad +0.146 ns, top +0.386 ns | sign-off on route-17 and top-route-13 |
-| Hold slack, every corner | 0 ns | quad +0.058 ns, top +0.026 ns (output hold of `tap_tdo`, fast corner) | sign-off on route-17 and top-route-13 |
-| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.52 ns, top +1.72 ns | sign-off on route-17 and top-route-13 |
-| Flat timing of both levels, every mode, slow and fast corners | 0 ns | 8 of 8; setup +0.222 ns (func, slow, inside `u_quad0`), +2.703 ns in shift; hold +0.026 ns (fast, `tap_tdo`) | `make signoff-flat-timing` on route-17 and top-route-13 |
-| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 at both levels | sign-off's bench on the RTL in the closing run; its runs also pass on both final netlists (gate simulation) |
-| Packet head to egress between ports of equal width | at most 16 cycles | 10 at both levels | sign-off's bench on the RTL in the closing run |
-| Power, typical corner, sustained workload | about 250 mW assumed | 337.8 mW (each quad 76.9 mW) | sign-off on top-route-13 and route-17 |
-| Static IR drop | quad 0.6%, top 1.0% | quad 0.044%, top 0.788% | sign-off on route-17 and top-route-13 |
-| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.040% at 41.47 mW; top 0.430% at 179.7 mW (estimate: the quads count with the BIST power entered by hand) | `make signoff-bist-quad` and `make signoff-bist-top` on route-17 and top-route-13 |
-| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-17 and top-route-13 |
-| Quad utilization | 53% | 53.9% (sign-off, cells and SRAMs over the core); 53.6% (floorplan check) | sign-off and `make signoff-floorplan-quad` on route-17 |
-| Cell area | (reported) | quad 825,398 um2, top 407,834 um2 | sign-off on route-17 and top-route-13 |
-| DRC, LVS, antenna, routing | clean | clean at both levels, the top's antenna check with the quad's gate areas | sign-off on route-17 and top-route-13 |
-| Stricter antenna deck, every gate | ratio 200 | no gate over 200 at either level; quad in 22.8 minutes, top in 58.3 minutes (time-out then 60 minutes) | `make signoff-antenna-quad`, `-top` on route-17 and top-route-13 |
-| Clock pin slew, typical corner | 150 ps | quad 49.7 ps, top 97.1 ps at most | sign-off on route-17 and top-route-13 |
-| Slew, capacitance, fanout | Liberty's | no miss at either level | sign-off on route-17 and top-route-13 |
-| Port buffers | at every port | no port meets logic without a buffer, at either level | sign-off on route-17 and top-route-13 |
-| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-17 and top-route-13 |
-| Mutants caught, all and control | 85% and 70% | quad 86.7% and 80%, top 93.3% and 85% | sign-off's mutants on the RTL in the closing run |
-| Line and branch coverage | 90% | quad 100% and 100%, top 99.6% and 99.5% | sign-off's coverage on the RTL in the closing run |
-| Cells, buffers and ties aside | 1.5 times the locked plan: quad at most 42,000 (28,000 planned), top at most 51,000 (34,000 planned) | quad 37,315, top 25,818 | sign-off size check on route-17 and top-route-13 |
+| Setup slack at 125 MHz, slow corner, func, capture and bist | 0 ns | quad +0.023 ns, top +0.351 ns | sign-off on route-18 and top-route-14 |
+| Hold slack, every corner | 0 ns | quad +0.062 ns, top +0.040 ns (output hold of `tap_tdo`, fast corner) | sign-off on route-18 and top-route-14 |
+| Setup slack in shift mode (25 MHz) | 0 ns | quad +15.43 ns, top +1.586 ns | sign-off on route-18 and top-route-14 |
+| Flat timing of both levels, every mode, slow and fast corners | 0 ns | 8 of 8; setup +0.023 ns (func, slow, inside `u_quad3`), +3.189 ns in shift; hold +0.042 ns (fast, from the top's `quad_xb_out_data[348]` register into `u_quad1`) | `make signoff-flat-timing` on route-18 and top-route-14 |
+| Sustained permutation, 69-beat packets, 16 ports at x4 | at least 16 beats per cycle | 16.0 at both levels | sign-off's bench on the RTL in the runs above; its runs also pass on both final netlists (gate simulation) |
+| Packet head to egress between ports of equal width | at most 16 cycles | 10 at both levels | sign-off's bench on the RTL in the runs above |
+| Power, typical corner, sustained workload | about 250 mW assumed | 338.7 mW (each quad 77.1 mW) | sign-off on top-route-14 and route-18 |
+| Static IR drop | quad 0.6%, top 1.0% | quad 0.038%, top 0.809% | sign-off on route-18 and top-route-14 |
+| Static IR drop in BIST | quad 0.6%, top 1.0% | quad 0.026% at 41.46 mW; top 0.443% at 179.5 mW (estimate: the quads count with the BIST power entered by hand) | `make signoff-bist-quad` and `make signoff-bist-top` on route-18 and top-route-14 |
+| Die area (outline of RTL freeze) | quad 2,250,000 to 2,340,000 um2, top at most 12,100,000 um2 | quad 2,287,435 um2 (1,583 by 1,445 um), top 12,087,680 um2 (4,040 by 2,992 um) | sign-off goals on route-18 and top-route-14 |
+| Quad utilization | 53% | 53.9% (sign-off, cells and SRAMs over the core); 53.7% (floorplan check) | sign-off and `make signoff-floorplan-quad` on route-18 |
+| Cell area | (reported) | quad 826,283 um2, top 409,227 um2 | sign-off on route-18 and top-route-14 |
+| DRC, LVS, antenna, routing | clean | clean at both levels, the top's antenna check with the quad's gate areas | sign-off on route-18 and top-route-14 |
+| The kit's main and extra rules at SRAM, quad and die edges; TopMetal2 and TopVia2 on the whole top | no marker | no marker at either level | `make signoff-window-drc-quad`, `-top` on route-18 and top-route-14 |
+| Stricter antenna deck, every gate | ratio 200 | no gate over 200 at either level; quad and top items passed, the top in 3,470 s | `make signoff-antenna-quad`, `-top` on route-18 and top-route-14 |
+| Clock pin slew, typical corner | 150 ps | quad 45.1 ps, top 96.8 ps at most | sign-off on route-18 and top-route-14 |
+| Slew, capacitance, fanout | Liberty's | no miss at either level | sign-off on route-18 and top-route-14 |
+| Port buffers | at every port | no port meets logic without a buffer, at either level | sign-off on route-18 and top-route-14 |
+| Scan shift through every chain | all pass | quad 4 of 4; top 20 of 20 | `make signoff-scan-shift-quad`, `-top` on route-18 and top-route-14 |
+| Mutants caught, all and control | 85% and 70% | quad 86.7% and 80%, top 93.3% and 85% | sign-off's mutants on the RTL in the runs above |
+| Line and branch coverage | 90% | quad 100% and 100%, top 99.6% and 99.5% | sign-off's coverage on the RTL in the runs above |
+| Cells, buffers and ties aside | 1.5 times the locked plan: quad at most 42,000 (28,000 planned), top at most 51,000 (34,000 planned) | quad 37,315, top 25,818 | sign-off size check on route-18 and top-route-14 |
 | Uniform random traffic at full load | (reported) | 10.95, 10.55 and 10.72 beats per cycle at 1, 2 and 3 allocator iterations | `make signoff-alloc-iters` |
 
-The project's other items in the same run:
+The project's other items on the same layouts:
 
 - `signoff-handoff` and `signoff-views`: hand-off views of both levels from these layouts, with
-  their checksum manifest, matched against it and checked against the run's sign-off reports (quad
-  25 of 25, top 26 of 26); the chain-order files passed 6 of 6 (quad) and 22 of 22 (top) checks.
+  their checksum manifest, matched against it and checked against the sign-off reports (quad 25 of
+  25, top 26 of 26); the chain-order files passed 6 of 6 (quad) and 22 of 22 (top) checks.
+- `signoff-window-drc-quad`: 8 groups of bands along the four SRAMs' edges, no marker, about 36
+  minutes at four threads; `signoff-window-drc-top`: 10 groups along the quads' and the die's edges
+  and the top metals on the whole die, no marker, 3,676 s at eight threads.
 - BIST through the TAP on the netlists, fault-free and with a planted fault: both pass.
 - The four-state reset check: 9 of 9.
 - Floorplan checks: quad 13 of 13, top 20 of 20.
-- Hold-area checks: 1,321 hold buffers in the quad (1.16% of cell area), 278 in the top (0.49%).
-- Clock reports: quad 8 of 8 (each SRAM clocked 0.37 to 0.49 ns ahead of the register mean, target
-  0.2 to 0.8 ns); top 8 of 8 (each quad's registers +0.079 to +0.082 ns after the top's register
+- Hold-area checks: 1,141 hold buffers in the quad (1.01% of cell area), 200 in the top (0.35%).
+- Clock reports: quad 8 of 8 (each SRAM clocked 0.46 to 0.52 ns ahead of the register mean, target
+  0.2 to 0.8 ns); top 8 of 8 (each quad's registers +0.018 to +0.026 ns after the top's register
   mean at the typical corner, at most 0.25 ns either way).
-
-`make signoff` listed 19 items passed and 1 failed in 6,322 s. The failed item was
-`signoff-bist-top`, which stops while the quads' BIST power entered by hand is more than 1% off the
-quad's own BIST run: the entry was route-14's 42.94 mW against route-17's 41.47 mW. Commit 6008d69
-renewed it, and `make signoff-bist-top` passed when run again in the same worktree; the BIST row
-above is from that rerun.
 
 ## RTL freeze
 
@@ -111,30 +112,33 @@ most 12,100,000 um2 for the top. The top is 4,040 by 2,992 um: four quads, 45 um
 
 These misses and weaknesses stay on record:
 
-- The top's stricter antenna stage and item took 54.4 and 52.5 minutes in the clean-checkout run,
-  and a run with other jobs on the machine once ran past the 3,600 s guard that those runs had.
-  `ANTENNA_TIMEOUT` is now 7,200 s; no run has used it yet. A whole clean-checkout `make signoff`
-  takes about 6.5 hours.
+- The quad's setup margin fell from +0.146 ns on route-17 to +0.023 ns on route-18. Its worst path
+  runs from `g_port[1].u_port.grant_port[2]` to SRAM1's `B_MEN`, the macro that moved 2.1 um up; the
+  path was not traced further. Flat timing's worst setup path, +0.023 ns, is the same kind of path
+  in `u_quad3`.
+- The top's stricter antenna item took 3,470 s on top-route-14 under the 7,200 s guard
+  (`ANTENNA_TIMEOUT`), with other runs on the machine. A whole clean-checkout `make signoff` took
+  about 6.5 hours on route-17 and top-route-13; none has been run on route-18 and top-route-14, and
+  the two new window items add about 36 and 61 minutes at four and eight threads.
 - The size stage checks slew and capacitance only ahead of its own routes. The top's `12_slew`
   stage covers this for the top; the quad has no such stage and relies on sign-off to find a miss
   there.
 - Stricter antenna deck: the two rows in `signoff/pending` still describe release 1.2's failures
-  (Release 1.2, below), although the deck passes at both levels on route-17 and top-route-13. The
+  (Release 1.2, below), although the deck passes at both levels on route-18 and top-route-14. The
   marks there were gates whose diode or driver joins above the wire that charges them, or that
   OpenROAD reads just under its limit (`runs/27_strict_antenna.rst`,
   `runs/29_strict_antenna_top.rst`, `runs/31_strict_antenna_quad.rst`); the `11_antenna` stage,
   which runs the deck on each sized level and routes a diode against each marked gate, came after
   release 1.2's closing run.
-- The top's setup margin is +0.386 ns on top-route-13, from setup
+- The top's setup margin is +0.351 ns on top-route-14, from setup
   repair margins that cover its routed wires (`runs/28_top_margin.rst`). Global routes estimate the top's long spine nets a
   quarter lighter than extraction gives them, and a few detour to twice their length. The top's
-  worst path on top-route-13 runs from `al_output_busy[3]` to `al_output_source[22]`. Flat timing's
-  worst setup path, +0.222 ns, lies inside a quad.
-  `runs/paths/` holds the worst setup and hold paths of each level, route-17 and top-route-13
-  among them (`scripts/path_excerpts.py`).
-- The top's worst hold slack is +0.026 ns on top-route-13, the output hold of `tap_tdo` at the
+  worst path on top-route-14 runs from `al_output_source[74]` to `quad_xb_out_data[467]`.
+  `runs/paths/` holds the worst setup and hold paths of each level up to route-17 and top-route-13
+  (`scripts/path_excerpts.py`); it was not renewed for route-18 and top-route-14.
+- The top's worst hold slack is +0.040 ns on top-route-14, the output hold of `tap_tdo` at the
   fast corner.
-- Mutants: on route-17 and top-route-13 the draw leaves eight survivors in the quad and five at the
+- Mutants: on route-18 and top-route-14 the draw leaves eight survivors in the quad and five at the
   top, within sign-off's bars, and no better test was written for any of them. The testbench's
   README says for each why no run tells it apart from the design (`runs/26_mutant_survivors.rst`
   for the earlier draws). Six of the quad's rest on descriptor entries 12 to 15 never being used,
